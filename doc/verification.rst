@@ -1,0 +1,85 @@
+Verification plan
+=================
+
+The top-level testbench checks ``hif_top`` against the reference model in
+``model/``. The model is written from :doc:`specification` alone and computes
+the exact image, exponents, peaks and saturation counts of every frame that
+the bench sends. The bench compares what leaves the ports and what the
+registers report, and asserts the SRAM and TM rules inside the design's
+boundary through its ports alone.
+
+Test frames
+-----------
+
+Frames are generated, not stored. The bench and the model use the same
+integer generator, so a frame is named by a scene record of eleven integers:
+
+``dc a1 fx1 fy1 ph1 a2 fx2 fy2 ph2 mask seed``
+
+Pixel ``(r, c)`` of a frame, for rows and columns 0 to 255, is
+
+``clamp(dc + ((a1 * cos256[(fx1*c + fy1*r + ph1) mod 256]) >>> 15)
++ ((a2 * cos256[(fx2*c + fy2*r + ph2) mod 256]) >>> 15) + (noise & mask), 0, 16383)``
+
+where ``cos256[k] = floor(32767*cos(2*pi*k/256) + 0.5)`` and ``noise`` is a
+32-bit xorshift state. The state starts at ``seed`` (nonzero) and is advanced
+once before each pixel, in raster order (row 0 first, column 0 first), by
+``x ^= x << 13; x ^= x >> 17; x ^= x << 5``, all modulo 2^32. A scene whose
+``fx1`` and ``fy1`` equal the carrier puts the fringe energy at the carrier.
+
+Files in ``tests/cases``
+------------------------
+
+================================ ====================================================================
+file                             content
+================================ ====================================================================
+``cos256.hex``                   the 256 values of ``cos256``, four hex digits each (generated)
+``scenes.txt``                   one scene a line: an identifier, then the eleven integers, decimal
+``coef_N.hex``                   coefficient table ``N``: 128 lines of 16 hex digits, table word
+                                 ``{Cy.im, Cy.re, Cx.im, Cx.re}`` (generated)
+``CASE.txt``                     a case: first line ``cx cy frames s1 s2 s3 s4 e_out coef``, then
+                                 one scene identifier a line for each frame in the order sent.
+                                 Consecutive sums of ``frames`` frames each
+``CASE.expect``                  the model's results for the case (generated): a line
+                                 ``F index C1 C2 C3 C4 P1 P2 P3 P4 sat acc_sat`` for each frame, and
+                                 for each sum a line ``S index`` and 128 lines ``R row hash``
+``CASE.image``                   for the basic case only, the first sum's 16384 pixels in raster
+                                 order, eight hex digits each (generated)
+================================ ====================================================================
+
+The row hash is ``h = (31*h + pixel) mod 2^32`` over pixels 0 to 127 of the
+row, from ``h = 0``, printed as eight hex digits. All decimal values in
+``.expect`` are unsigned. ``make cases`` regenerates every generated file, and
+the generator's header line says so.
+
+Required runs
+-------------
+
+The bench has at most twelve runs, each under about three seconds, with a
+watchdog. Together they cover:
+
+* a sustained workload of back-to-back frames that prints
+  ``FIGURE frame_cycles N`` (steady-state cycles between frame starts) and
+  gives the activity for power, plus half-rate (one frame every 36,000
+  cycles) and idle (configured, running, no frames) workloads;
+* each reset alone in mid-traffic, both together, at the minimum length of
+  8 ``hclk`` cycles, from a random start state, in each cycle of an AHB
+  transfer, and an access in the first cycle after each reset ends;
+* image back-pressure and sensor stalls, ``sensor_sof`` errors, abort of a
+  partial sum followed by a table load and a new sum, frame counts 1 and 256
+  (256 as a model check with shortened timing where the bench cannot fit it),
+  carrier offsets at the window edges (``cx`` and ``cy`` of 0, 63, 64, 191,
+  192 and 255);
+* block floating point: a still scene over several frames with badly
+  programmed shifts (no saturation after frame 1), an all-zero frame followed
+  by a full-scale one, a large jump in level within one sum, and the
+  single-bright-row case of a clipped pass 1;
+* a change of ``OUT_EXP`` during sum A with sums A and B back to back;
+* a coefficient table whose entries all differ;
+* MBIST passing, and catching a fault injected through the macro models'
+  fault package;
+* AHB size, alignment, unmapped address, busy-table and busy-MBIST errors.
+
+Assertions in the bench and in the RTL: no SRAM is enabled in a cycle
+without an access, no TM bank is asked for two accesses in one cycle, and
+every TM write word holds one bin.
