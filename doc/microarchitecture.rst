@@ -82,9 +82,22 @@ port              dir   function
 ``bist_error``    out   registered, high for one cycle when a compared word differed
 ================= ===== ===================================================================
 
-The simulation models in ``models/`` carry the macros' names and pins. They
-read ``hif_sram_fault_pkg``, whose variables let a bench hold one bit of one
-word of every macro of a kind at a fixed value.
+The simulation models in ``models/`` carry the macros' names and signal pins.
+They read ``hif_sram_fault_pkg``, whose variables let a bench hold one bit of
+one word of every macro of a kind at a fixed value:
+
+================= ========================================================================
+variable          meaning
+================= ========================================================================
+``fault_kind``    0: no fault. 1: ``fakeram7_256x256``. 2: ``fakeram_256x128``.
+                  3: ``fakeram7_128x64``. 4: ``fakeregfile_128x64``. 5: ``fakeregfile_64x64``
+``fault_word``    word address
+``fault_bit``     bit
+``fault_value``   the value that the bit reads as
+================= ========================================================================
+
+All four are ``int`` with the value 0 at time 0. A model of the named kind
+returns the bit at ``fault_value`` on every read of ``fault_word``.
 
 Core register bus
 -----------------
