@@ -88,11 +88,14 @@ offset name               access fields
 0x02C  SOF_ERROR_COUNT    RO     frames dropped by a ``sensor_sof`` in mid-frame
 0x030  DROP_COUNT         RO     beats dropped outside a frame
 0x034  FORMAT_COUNT       RO     beats with a pixel whose bits 15:14 are not zero
-0x038  SAT_COUNT          RO     lane output saturation events of the last completed frame
-0x03C  ACC_SAT_COUNT      RO     accumulate saturation events of the last completed frame
-0x040  EXPONENTS          RO     cumulative exponents of the last completed frame: [5:0] C1,
-                                 [13:8] C2, [21:16] C3, [29:24] C4
-0x044  NEXT_SHIFTS        RO     shifts of the next frame, laid out as SHIFTS
+0x038  SAT_COUNT          RO     lane output samples of the last completed frame that clipped, over
+                                 all passes and every real output (inside the crop window or not)
+0x03C  ACC_SAT_COUNT      RO     pixels of the last completed frame whose detection or accumulation
+                                 clipped (one event a pixel)
+0x040  EXPONENTS          RO     cumulative exponents of the last completed frame: [7:0] C1,
+                                 [15:8] C2, [23:16] C3, [31:24] C4
+0x044  NEXT_SHIFTS        RO     shifts that the exponent rule gives for the next frame, laid out as
+                                 SHIFTS (the first frame of a sum uses SHIFTS instead)
 0x048  PEAK1              RO     pass 1 peak of the last completed frame (``P_1``)
 0x04C  PEAK2              RO     ``P_2``
 0x050  PEAK3              RO     ``P_3``
@@ -170,13 +173,13 @@ port                  dir   width function
 ``pass_start``        in    1     starts a pass with the settings below
 ``pass_num``          in    2     pass less one
 ``pass_shift``        in    5     output shift ``s_k``
-``pass_det_shift``    in    8     ``d = 2*(C_4 - E_out)``, two's complement (pass 4)
+``pass_det_shift``    in    8     ``d = 2*(C_4 - E_out)`` limited to -32..32, two's complement
 ``pass_first``        in    1     first frame of a sum (pass 4)
 ``pass_flush``        in    1     all reads of the pass have been sent
 ``pass_done``         out   1     pass complete: lanes empty, writes sent, accumulation written
 ``pass_peak``         out   28    peak of this partition's lanes in the pass, valid with ``pass_done``
 ``sat_event``         out   2     lane ``h`` output saturated on this sample
-``acc_sat_event``     out   1     an accumulate or detection clip this cycle
+``acc_sat_event``     out   2     a detection or accumulate clip of a pixel of lane ``h``
 ``coef_wr_valid``     in    1     table write
 ``coef_wr_addr``      in    7     table word ``k``
 ``coef_wr_data``      in    64    ``{Cy[k], Cx[k]}``

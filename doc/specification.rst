@@ -140,23 +140,32 @@ The first frame of a sum uses the programmed shifts. After each frame that
 completes pass 4, the sequencer computes the exponents of the next frame from
 the peaks of this frame:
 
-#. ``need_k = max(0, bitlen(P_k) - 14)``, where ``bitlen(0) = 0`` and
-   ``bitlen(v)`` is the number of bits of ``v``. This aims at one bit of
-   headroom below the 16-bit output range.
+#. ``need_k = bitlen(P_k) - 14``, where ``bitlen(v)`` is the number of bits
+   of ``v``. This aims at one bit of headroom below the 16-bit output range,
+   and it may be negative.
 #. ``E_k = C_(k-1) + need_k`` for a nonzero peak, and ``E_k = C_k`` for a
    zero peak (the exponent is kept).
-#. In order ``k = 1..4``: ``E_k = max(E_k, E_(k-1))`` with ``E_0 = 0``, then
-   ``E_k = min(E_k, E_(k-1) + 31)``. This keeps every shift in 0..31.
-#. The next frame's shifts are ``s_k = E_k - E_(k-1)``.
+#. If any pass before ``k`` had a saturation event in this frame, the peak of
+   pass ``k`` understates its true input, so ``E_k = E'_(k-1) + G_k`` instead,
+   where ``G_k`` is the worst-case growth of the pass (10 bits for passes 1
+   and 2, 9 for passes 3 and 4) and ``E'_(k-1)`` is the value that step 4 has
+   given the pass before.
+#. In order ``k = 1..4``: ``E'_k = max(E_k, E'_(k-1))`` with ``E'_0 = 0``,
+   then ``E'_k = min(E'_k, E'_(k-1) + 31)``. This keeps every shift in 0..31.
+#. The next frame's shifts are ``s_k = E'_k - E'_(k-1)``.
 
 Raising ``E_k`` to the exponent of the pass before it removes negative shifts
-after a pass that clipped (a clipped pass shows a small peak in the pass after
-it). A dropped or aborted frame leaves the exponents unchanged.
+after a pass that clipped. Taking the worst-case growth after a clip keeps the
+next frame free of saturation, at the cost of a few bits of resolution in that
+one frame. A still scene settles in at most three frames. A dropped or aborted
+frame leaves the exponents unchanged.
 
 Detection
   Pass 4 output samples (after the pass 4 shift) give
   ``v = re^2 + im^2`` (at most 2^31). With the frame's total exponent ``C_4``
-  and the programmed output exponent ``E_out``, ``d = 2*(C_4 - E_out)``. The
+  and the programmed output exponent ``E_out``, ``d = 2*(C_4 - E_out)``,
+  which the sequencer limits to -32..32 (this changes no result, because
+  ``v`` is below 2^32). The
   scaled intensity is ``min(v * 2^d, 2^32 - 1)`` for ``d >= 0`` (a clip is an
   accumulate saturation event) and ``v >>> -d`` for ``d < 0``. Every frame of
   a sum therefore adds in the same unit.

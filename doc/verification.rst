@@ -37,9 +37,10 @@ file                             content
 ``scenes.txt``                   one scene a line: an identifier, then the eleven integers, decimal
 ``coef_N.hex``                   coefficient table ``N``: 128 lines of 16 hex digits, table word
                                  ``{Cy.im, Cy.re, Cx.im, Cx.re}`` (generated)
-``CASE.txt``                     a case: first line ``cx cy frames s1 s2 s3 s4 e_out coef``, then
-                                 one scene identifier a line for each frame in the order sent.
-                                 Consecutive sums of ``frames`` frames each
+``CASE.txt``                     a case: lines ``set cx cy frames s1 s2 s3 s4 e_out coef`` (the
+                                 settings written, used from the next sum's first frame) and
+                                 ``frame SCENE`` (one frame sent), in order. Lines starting with
+                                 ``#`` are comments
 ``CASE.expect``                  the model's results for the case (generated): a line
                                  ``F index C1 C2 C3 C4 P1 P2 P3 P4 sat acc_sat`` for each frame, and
                                  for each sum a line ``S index`` and 128 lines ``R row hash``
@@ -47,7 +48,9 @@ file                             content
                                  order, eight hex digits each (generated)
 ================================ ====================================================================
 
-The row hash is ``h = (31*h + pixel) mod 2^32`` over pixels 0 to 127 of the
+Generated files start with a comment line (``#`` in text files, ``//`` in
+hex files). Frame and sum indices count from 0 over the whole case. The row
+hash is ``h = (31*h + pixel) mod 2^32`` over pixels 0 to 127 of the
 row, from ``h = 0``, printed as eight hex digits. All decimal values in
 ``.expect`` are unsigned. ``make cases`` regenerates every generated file, and
 the generator's header line says so.
