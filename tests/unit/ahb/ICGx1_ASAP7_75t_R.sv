@@ -1,4 +1,3 @@
-// latch-based clock gate as the kit describes it, for the unit benches
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

@@ -1,5 +1,3 @@
-// Sixteen registers at 0x000 to 0x03C, anything above answers ERROR.
-// ack_delay 0 answers in the request's cycle, N answers 1 to N cycles later.
 module ahb_register_stub (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,8 +15,8 @@ module ahb_register_stub (
   logic [31:0] registers [16];
   int          writes;
   int          requests;
-  int          countdown;
-  logic        busy;
+  int          countdown = 0;
+  logic        busy = 1'b0;
   logic        held_write;
   logic [11:2] held_addr;
   logic [31:0] held_wdata;
@@ -29,12 +27,13 @@ module ahb_register_stub (
 
   assign irq_core = registers[15][0];
 
-  // answer now, or count down from the request
+  // ack_delay 0 answers in the request's cycle, N within 1 to N cycles
   assign finish       = ack_delay == 0 ? reg_req : busy && countdown == 1;
   assign finish_write = ack_delay == 0 ? reg_write : held_write;
   assign finish_addr  = ack_delay == 0 ? reg_addr : held_addr;
   assign finish_wdata = ack_delay == 0 ? reg_wdata : held_wdata;
 
+  // sixteen registers from 0x000, ERROR above
   assign reg_ack   = finish;
   assign reg_error = finish && finish_addr >= 10'd16;
   assign reg_rdata = finish && !finish_write && finish_addr < 10'd16 ? registers[finish_addr[5:2]] : 32'hdead_beef;

@@ -152,8 +152,8 @@ module hif_ahb_slave_tb;
   end
 
   // bus master
-  // Inputs are sampled at the falling edge and driven a little after the
-  // rising edge, clear of the clock gates behind the inputs.
+  // inputs are sampled at the falling edge and driven a little after the
+  // rising edge, clear of the clock gates behind the inputs
   always @(negedge hclk) begin
     sampled_ready = hreadyout;
     sampled_resp  = hresp;
@@ -287,7 +287,9 @@ module hif_ahb_slave_tb;
 
     // wait states
     access(12'h008, 1'b0, 32'd0, result);
-    check(result.waits >= 3 && result.waits <= 20, $sformatf("wait states %0d", result.waits));
+    check(result.waits >= 3 && result.waits <= 10 + int'(ack_delay * CORE_PERIOD / HCLK_PERIOD),
+          $sformatf("wait states %0d", result.waits));
+    $display("read with %0d wait states", result.waits);
 
     // back to back, pipelined
     for (int i = 0; i < 8; i++) begin

@@ -1,4 +1,3 @@
-// One single-port wrapper with its model, run when start rises.
 module single_port_check #(
   parameter int KIND = 1,
   parameter int ADDR_WIDTH = 8,
@@ -166,7 +165,7 @@ module single_port_check #(
     bist_we = 1'b0;
     read_check(7, contents[7]);
 
-    // MBIST writes and compares, the functional ports are ignored
+    // MBIST writes and compares while the functional ports are busy
     bist_active = 1'b1;
     ce = 1'b1;
     we = 1'b1;

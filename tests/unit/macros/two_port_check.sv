@@ -1,4 +1,3 @@
-// One 1R1W wrapper with its model, run when start rises.
 module two_port_check #(
   parameter int KIND = 4,
   parameter int ADDR_WIDTH = 7

@@ -1,0 +1,22 @@
+module hif_reset_sync (
+  input  logic clk,
+  input  logic rst_async_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic [1:0] stage;
+
+  // the only asynchronous clear in the design
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // scan controls the reset from the pin
+  assign rst_sync_n = test_mode ? rst_async_n : stage[1];
+
+endmodule

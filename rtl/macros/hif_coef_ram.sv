@@ -1,0 +1,46 @@
+module hif_coef_ram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [6:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_active,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [6:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  output logic        bist_error
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
+  logic [63:0] macro_wdata;
+  logic        check_pending;
+  logic        check_data;
+
+  // test port select
+  assign macro_ce    = bist_active ? bist_ce : ce;
+  assign macro_we    = bist_active ? bist_we : we;
+  assign macro_addr  = bist_active ? bist_addr : addr;
+  assign macro_wdata = bist_active ? {64{bist_data}} : wdata;
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // compare one cycle after the read
+  always_ff @(posedge clk) begin
+    check_pending <= bist_active && bist_ce && !bist_we && bist_check;
+    check_data    <= bist_data;
+    bist_error    <= check_pending && (rdata != {64{check_data}});
+  end
+
+endmodule
