@@ -59,7 +59,10 @@ AHB-Lite
   the core is in reset end with an ERROR response (two cycles, the first with
   ``hreadyout`` low). Every access that reaches the core takes wait states
   while it crosses into ``clk_core`` by a 4-phase handshake. ``htrans`` IDLE
-  and BUSY get a zero-wait OKAY.
+  and BUSY get a zero-wait OKAY. After ``hresetn`` rises, the first transfer
+  may start at the third rising edge of ``hclk``, because the reset is released
+  through a synchronizer. An access that finds the core in reset waits up to
+  6 ``hclk`` cycles for it to end, and then ends with ERROR.
 
 Registers
 ---------

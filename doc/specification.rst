@@ -336,9 +336,9 @@ Every clock gate is enabled while the registered reset of its domain is
 asserted, so that the synchronous resets behind it take effect, and every
 enable register comes out of reset open. Two groups are exempt, because they
 must hold their value through a reset of their own domain: the core's AHB
-read-data register (its gate opens only to load a read) and the ``hclk``
-side's held address, write data and direction registers (they load only at the
-start of an access).
+response register (read data and error bit, whose gate opens only to answer an
+access) and the held address, write data and direction of an access (they load
+only at the start of an access).
 
 A reset must be held for at least 8 ``hclk`` cycles (20 ns, 29 ``clk_core``
 cycles). That covers both synchronizers, the reset pipeline into the

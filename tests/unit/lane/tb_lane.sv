@@ -7,7 +7,7 @@ module tb_lane;
   localparam int MAX_PASSES   = 16;
   localparam int MAX_CYCLES   = 200000;
 
-  logic        clk = 1'b0;
+  logic        clk;
   logic        rst_n;
   logic        in_valid;
   logic        in_first;
@@ -74,7 +74,10 @@ module tb_lane;
     .bist_b_error  (bist_b_error)
   );
 
-  always #0.5 clk = ~clk;
+  initial begin
+    clk = 1'b0;
+    forever #0.5 clk = ~clk;
+  end
 
   // expected outputs
   int expect_pass      [MAX_EXPECT];
@@ -125,6 +128,9 @@ module tb_lane;
     int k;
     int released;
     int offset;
+    if (bist_a_error || bist_b_error) begin
+      fail(-1, "MBIST error with MBIST idle");
+    end
     if (!out_valid) begin
       if (out_first || out_last || out_sat) begin
         fail(-1, "strobe without out_valid");
@@ -199,8 +205,8 @@ module tb_lane;
   endtask
 
   task automatic idle();
-    step(1'b0, $urandom_range(1), $urandom_range(1), $urandom, $urandom, $urandom_range(1), $urandom_range(1),
-         $urandom_range(1), $urandom_range(31), $urandom, $urandom);
+    step(1'b0, 1'($urandom_range(1)), 1'($urandom_range(1)), $urandom, $urandom, 1'($urandom_range(1)), 1'($urandom_range(1)),
+         1'($urandom_range(1)), $urandom_range(31), $urandom, $urandom);
   endtask
 
   // Flush samples in the size of the pass until the lane is empty. The
@@ -220,8 +226,8 @@ module tb_lane;
       if (gap > 0 && k % 5 == 2) begin
         repeat (gap) idle();
       end
-      step(1'b1, (k % (size256 ? 256 : 128)) == 0, 1'b1, $urandom, $urandom, size256, $urandom_range(1),
-           $urandom_range(1), $urandom_range(31), $urandom, $urandom);
+      step(1'b1, (k % (size256 ? 256 : 128)) == 0, 1'b1, $urandom, $urandom, size256, 1'($urandom_range(1)),
+           1'($urandom_range(1)), $urandom_range(31), $urandom, $urandom);
       k++;
     end
   endtask
@@ -294,7 +300,7 @@ module tb_lane;
       end
       count = $fscanf(file, "%s %d %d %d %d %d %d", pass_name[pass], size256, inverse, coef_en, shift,
                       transforms, flush_gap);
-      pass_size[pass]    = size256 ? 256 : 128;
+      pass_size[pass]    = (size256 != 0) ? 256 : 128;
       pass_errors[pass]  = 0;
       pass_outputs[pass] = 0;
       for (int t = 0; t < transforms; t++) begin
