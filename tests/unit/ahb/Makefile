@@ -2,7 +2,7 @@ ROOT  ?= ../../..
 BUILD ?= $(ROOT)/build/unit/ahb
 
 SOURCES = \
-	ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/tests/unit/common/ICGx1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/common/hif_clock_gate.sv \
 	$(ROOT)/rtl/common/hif_sync.sv \
 	$(ROOT)/rtl/common/hif_reset_sync.sv \

@@ -16,10 +16,10 @@ def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
-def twiddle(length, exponent, rounding=0.5):
+def twiddle(length, exponent):
     angle = 2 * math.pi * exponent / length
-    return (math.floor(16384 * math.cos(angle) + rounding),
-            math.floor(-16384 * math.sin(angle) + rounding))
+    return (math.floor(16384 * math.cos(angle) + 0.5),
+            math.floor(-16384 * math.sin(angle) + 0.5))
 
 
 class Bounds:
@@ -35,13 +35,8 @@ class Bounds:
 
 
 class Lane:
-    def __init__(self, broken=False):
-        self.broken = broken
+    def __init__(self):
         self.bounds = Bounds()
-
-    def twiddle(self, length, exponent):
-        # the broken variant truncates, to show that the bench catches it
-        return twiddle(length, exponent, 0.0 if self.broken else 0.5)
 
     @staticmethod
     def multiply(value, factor):
@@ -71,7 +66,7 @@ class Lane:
         for q in range(4):
             for n in range(quarter):
                 position = q * quarter + n
-                out[position] = self.multiply(out[position], self.twiddle(length, n * QUARTER_EXPONENTS[q]))
+                out[position] = self.multiply(out[position], twiddle(length, n * QUARTER_EXPONENTS[q]))
         self.bounds.note(level + 2, out)
         result = []
         for q in range(4):
@@ -86,7 +81,7 @@ class Lane:
         for n in range(64):
             a, b = samples[n], samples[n + 64]
             first.append((a[0] + b[0], a[1] + b[1]))
-            second.append(self.multiply((a[0] - b[0], a[1] - b[1]), self.twiddle(128, n)))
+            second.append(self.multiply((a[0] - b[0], a[1] - b[1]), twiddle(128, n)))
         self.bounds.note(2, first + second)
         return self.radix22(first, 2) + self.radix22(second, 2)
 
@@ -175,11 +170,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=".", help="folder for lane_stim.txt and lane_expect.txt")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--broken", action="store_true", help="truncate the twiddles (a wrong golden)")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    lane = Lane(broken=args.broken)
+    lane = Lane()
     cases = make_cases(rng)
     outputs = 0
     with open(os.path.join(args.out, "lane_stim.txt"), "w") as stim, \

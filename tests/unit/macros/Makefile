@@ -18,7 +18,7 @@ SOURCES = \
 	macros_tb.sv
 
 MBIST_SOURCES = \
-	$(ROOT)/tests/unit/ahb/ICGx1_ASAP7_75t_R.sv \
+	$(ROOT)/tests/unit/common/ICGx1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/common/hif_clock_gate.sv \
 	$(ROOT)/models/hif_sram_fault_pkg.sv \
 	$(ROOT)/models/fakeram7_256x256.sv \

@@ -1,3 +1,4 @@
+// Behavioral model of the integrated clock gate cell for simulation.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,

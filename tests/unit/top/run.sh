@@ -1,0 +1,31 @@
+#!/bin/sh
+# Builds and runs the engine testbench in the simulator (Verilator).
+# BUILD_DIR selects the build folder; PLUSARGS are passed to the run.
+set -e
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit_top}
+mkdir -p "$build"
+
+verilator --binary --timing --assert -j 2 \
+  -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_engine -Mdir "$build" \
+  "$root/models/hif_sram_fault_pkg.sv" \
+  "$root/models/fakeram7_256x256.sv" \
+  "$root/rtl/common/hif_clock_gate.sv" \
+  "$root/rtl/macros/hif_tm_bank.sv" \
+  "$root/rtl/top/hif_ingest.sv" \
+  "$root/rtl/top/hif_seq_exponent.sv" \
+  "$root/rtl/top/hif_sequencer.sv" \
+  "$root/rtl/top/hif_tm_write.sv" \
+  "$root/rtl/top/hif_tm.sv" \
+  "$root/rtl/top/hif_top_part_port.sv" \
+  "$root/tests/unit/top/tb_icg_cell.sv" \
+  "$root/tests/unit/top/tb_engine_pkg.sv" \
+  "$root/tests/unit/top/tb_partition_stub.sv" \
+  "$root/tests/unit/top/tb_engine.sv" > "$build/build.log" 2>&1 || {
+  cat "$build/build.log"
+  exit 1
+}
+
+"$build/Vtb_engine" $PLUSARGS
