@@ -66,7 +66,6 @@ module tb_hif_detect;
   int         events_seen = 0;
   int unsigned seed = 32'h1234_5678;
   logic       ready_history [4];
-  bit         break_expectation = 1'b0;
 
   function automatic int unsigned next_random();
     seed ^= seed << 13;
@@ -231,9 +230,6 @@ module tb_hif_detect;
         for (int pixel = 0; pixel < 4; pixel++) begin
           longint want;
           want = expected[row][4 * beat + pixel];
-          if (break_expectation && row == 5 && beat == 7 && pixel == 2) begin
-            want = want ^ 1;
-          end
           check(longint'(image_data[32 * pixel +: 32]) == want,
                 $sformatf("%s row %0d pixel %0d: got %08h want %08h", name, row, 4 * beat + pixel,
                           image_data[32 * pixel +: 32], want));
@@ -250,9 +246,6 @@ module tb_hif_detect;
   endtask
 
   initial begin
-    if ($test$plusargs("break")) begin
-      break_expectation = 1'b1;
-    end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (4) @(negedge clk);

@@ -82,7 +82,6 @@ module tb_hif_partition;
   int          checks = 0;
   int          cycle = 0;
   int unsigned seed = 32'h0bad_cafe;
-  bit          break_expectation = 1'b0;
   logic        ready_history [4];
   longint      expected [32][128];
   int          outputs [2];
@@ -300,9 +299,6 @@ module tb_hif_partition;
         for (int pixel = 0; pixel < 4; pixel++) begin
           longint want;
           want = expected[row][4 * beat + pixel];
-          if (break_expectation && row == 9 && beat == 0 && pixel == 0) begin
-            want = want + 1;
-          end
           check(longint'(image_data[32 * pixel +: 32]) == want,
                 $sformatf("row %0d pixel %0d: got %0d want %0d", row, 4 * beat + pixel,
                           image_data[32 * pixel +: 32], want));
@@ -344,9 +340,6 @@ module tb_hif_partition;
   endtask
 
   initial begin
-    if ($test$plusargs("break")) begin
-      break_expectation = 1'b1;
-    end
     ready_history = '{default: 1'b0};
     wait_cycles(12);
     rst_n = 1'b1;
