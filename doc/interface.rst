@@ -110,8 +110,8 @@ offset name               access fields
                                  every partition
 ====== ================== ====== ======================================================================
 
-Reset values are 0, except FRAMES (0, one frame) and OUT_EXP (0). The
-coefficient table is not reset.
+Reset values are 0. The coefficient table is not reset. MBIST writes every
+macro, so the coefficient table must be loaded again after an MBIST run.
 
 Outcomes where requests meet
 ----------------------------

@@ -13,7 +13,7 @@ module hif_detect (
   input  logic [1:0][15:0]     out_re,
   input  logic [1:0][15:0]     out_im,
   output logic                 idle,
-  output logic                 acc_sat_event,
+  output logic [1:0]           acc_sat_event,
   input  logic                 drain_start,
   input  logic                 image_ready,
   output logic                 image_valid,
@@ -50,8 +50,6 @@ module hif_detect (
   logic [1:0][1:0]          write_bank;
   logic [1:0][7:0]          write_addr;
   logic [1:0][127:0]        write_data;
-  logic [1:0]               det_clip;
-  logic [1:0][3:0]          add_clip;
   logic [1:0]               lane_busy;
 
   logic                     drain_ce;
@@ -68,8 +66,6 @@ module hif_detect (
   logic [3:0][7:0]          acc_addr;
   logic [3:0]               acc_from_lane1;
 
-  logic [3:0]               new_events;
-  logic [13:0]              pending;
 
   // group clocks
   assign acc_enable   = !rst_n || pass4_start || pass4_active || !idle || |acc_ce;
@@ -141,8 +137,7 @@ module hif_detect (
       .write_bank   (write_bank[lane]),
       .write_addr   (write_addr[lane]),
       .write_data   (write_data[lane]),
-      .det_clip     (det_clip[lane]),
-      .add_clip     (add_clip[lane]),
+      .sat_event    (acc_sat_event[lane]),
       .busy         (lane_busy[lane])
     );
   end
@@ -229,31 +224,11 @@ module hif_detect (
     assert property (@(posedge clk) disable iff (!rst_n) !(bank_ce[bank] && bist_active));
   end
 
-  // Clips can come four to a lane in one cycle while the port carries one a
-  // cycle, so they are counted here and sent out one a cycle before the pass
-  // reports done.
-  always_comb begin
-    new_events = 4'(det_clip[0]) + 4'(det_clip[1]);
-    for (int slot = 0; slot < 4; slot++) begin
-      new_events = new_events + 4'(add_clip[0][slot]) + 4'(add_clip[1][slot]);
-    end
-  end
-
-  always_ff @(posedge clk_acc) begin
-    if (!rst_n) begin
-      pending       <= '0;
-      acc_sat_event <= 1'b0;
-    end else begin
-      pending       <= pending + 14'(new_events) - 14'(pending != 14'd0);
-      acc_sat_event <= pending != 14'd0;
-    end
-  end
-
   always_ff @(posedge clk_acc) begin
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !(|lane_busy) && !(|acc_ce) && pending == 14'd0 && !acc_sat_event;
+      idle <= !(|lane_busy) && !(|acc_ce);
     end
   end
 

@@ -23,8 +23,7 @@ module hif_detect_lane #(
   output logic [1:0]           write_bank,
   output logic [7:0]           write_addr,
   output logic [127:0]         write_data,
-  output logic                 det_clip,
-  output logic [3:0]           add_clip,
+  output logic                 sat_event,
   output logic                 busy
 );
 
@@ -60,6 +59,10 @@ module hif_detect_lane #(
   logic        [1:0]   slot_6;
   logic        [127:0] stored;
   logic        [2:0][31:0] gathered;
+  logic        [2:0]   gathered_clip;
+  logic        [3:0]   pixel_clip;
+  logic        [2:0]   word_events;
+  logic        [2:0]   pending;
 
   logic signed [7:0]   upper [2];
   logic        [7:0]   lower [2];
@@ -209,7 +212,8 @@ module hif_detect_lane #(
   // pixels of a word arrive in slot order 0, 2, 1, 3
   always_ff @(posedge clk) begin
     if (valid_6 && slot_6 != LAST_SLOT) begin
-      gathered[slot_6] <= scaled_6;
+      gathered[slot_6]      <= scaled_6;
+      gathered_clip[slot_6] <= clip_6;
     end
   end
 
@@ -233,18 +237,32 @@ module hif_detect_lane #(
   assign write_bank = tag_5[3:2] + tag_5[8:7];
   assign write_addr = {tag_5[11:7], tag_5[6:4]};
 
-  // clip flags for the event counter
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      det_clip <= 1'b0;
-      add_clip <= '0;
-    end else begin
-      det_clip <= valid_6 && clip_6;
-      add_clip <= (valid_6 && slot_6 == LAST_SLOT && !first_frame) ? carry : 4'd0;
+  // one event a pixel whose detection or add clipped
+  always_comb begin
+    pixel_clip  = {clip_6, gathered_clip};
+    word_events = 3'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      word_events = word_events + 3'(pixel_clip[slot] || (!first_frame && carry[slot]));
     end
   end
 
-  assign busy = valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6 || det_clip || |add_clip;
+  // A word brings up to four events every four cycles, so a small count
+  // drains them one a cycle without falling behind.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending   <= 3'd0;
+      sat_event <= 1'b0;
+    end else begin
+      if (valid_6 && slot_6 == LAST_SLOT) begin
+        pending <= pending + word_events - 3'(pending != 3'd0);
+      end else begin
+        pending <= pending - 3'(pending != 3'd0);
+      end
+      sat_event <= pending != 3'd0;
+    end
+  end
+
+  assign busy = valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6 || pending != 3'd0 || sat_event;
 
   // every read is followed by the write of its word
   assert property (@(posedge clk) disable iff (!rst_n) $past(read_next, 2) |-> write_next);

@@ -20,7 +20,7 @@ module hif_partition #(
   output logic         pass_done,
   output logic [27:0]  pass_peak,
   output logic [1:0]   sat_event,
-  output logic         acc_sat_event,
+  output logic [1:0]   acc_sat_event,
   input  logic         coef_wr_valid,
   input  logic [6:0]   coef_wr_addr,
   input  logic [63:0]  coef_wr_data,

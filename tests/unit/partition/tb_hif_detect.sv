@@ -15,7 +15,7 @@ module tb_hif_detect;
   logic [1:0][15:0]   out_re = '0;
   logic [1:0][15:0]   out_im = '0;
   logic               idle;
-  logic               acc_sat_event;
+  logic [1:0]         acc_sat_event;
   logic               drain_start = 1'b0;
   logic               image_ready = 1'b0;
   logic               image_valid;
@@ -95,9 +95,7 @@ module tb_hif_detect;
   endfunction
 
   always @(posedge clk) begin
-    if (acc_sat_event) begin
-      events_seen++;
-    end
+    events_seen += int'(acc_sat_event[0]) + int'(acc_sat_event[1]);
   end
 
   // sample of lane h, transform j, output bin x in a frame of a given style
@@ -122,6 +120,7 @@ module tb_hif_detect;
   task automatic run_frame(int style, int frame, bit first, int shift);
     longint power;
     longint scaled;
+    logic   clipped;
     logic [31:0] value;
     int sent [2];
     bit go [2];
@@ -140,11 +139,12 @@ module tb_hif_detect;
         value  = sample(style, frame, y, x);
         power  = longint'($signed(value[15:0])) * longint'($signed(value[15:0])) +
                  longint'($signed(value[31:16])) * longint'($signed(value[31:16]));
+        clipped = 1'b0;
         if (shift >= 0) begin
           scaled = (shift >= 32) ? ((power != 0) ? MAX + 1 : 0) : power << shift;
           if (scaled > MAX) begin
-            scaled = MAX;
-            events_expected++;
+            scaled  = MAX;
+            clipped = 1'b1;
           end
         end else begin
           scaled = (-shift >= 32) ? 0 : power >> (-shift);
@@ -153,10 +153,11 @@ module tb_hif_detect;
           expected[y][x] = scaled;
         end else if (expected[y][x] + scaled > MAX) begin
           expected[y][x] = MAX;
-          events_expected++;
+          clipped        = 1'b1;
         end else begin
           expected[y][x] = expected[y][x] + scaled;
         end
+        events_expected += int'(clipped);
       end
     end
     // lane 1 repeats what lane 0 did a cycle earlier, pauses included

@@ -22,7 +22,7 @@ module tb_hif_partition;
   logic         pass_done;
   logic [27:0]  pass_peak;
   logic [1:0]   sat_event;
-  logic         acc_sat_event;
+  logic [1:0]   acc_sat_event;
   logic         coef_wr_valid = 1'b0;
   logic [6:0]   coef_wr_addr = '0;
   logic [63:0]  coef_wr_data = '0;
