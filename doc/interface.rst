@@ -207,8 +207,9 @@ Rules of the partition port
     the partition reports the matching done. Table writes keep it high for
     4 cycles after the last write.
   * ``pass_start`` comes at least 2 cycles before the pass's first
-    ``tm_rd_valid``. ``pass_flush`` comes no earlier than the cycle after the
-    pass's last ``tm_rd_valid``.
+    ``tm_rd_valid``. ``pass_flush`` comes in the cycle after the pass's last
+    ``tm_rd_valid``, so that every lane's flush follows its last real
+    sample without a pause and the lanes keep their skew.
   * A lane receives at most one word every 16 cycles in pass 1 and every
     8 cycles in passes 2 and 4, and one word a cycle (for all lanes) in pass 3.
     It consumes one sample a cycle. In pass 4 lane 1 receives each word one

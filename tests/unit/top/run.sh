@@ -1,6 +1,4 @@
 #!/bin/sh
-# Builds and runs the engine testbench in the simulator (Verilator).
-# BUILD_DIR selects the build folder; PLUSARGS are passed to the run.
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,7 +18,7 @@ verilator --binary --timing --assert -j 2 \
   "$root/rtl/top/hif_tm_write.sv" \
   "$root/rtl/top/hif_tm.sv" \
   "$root/rtl/top/hif_top_part_port.sv" \
-  "$root/tests/unit/top/tb_icg_cell.sv" \
+  "$root/tests/unit/common/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/top/tb_engine_pkg.sv" \
   "$root/tests/unit/top/tb_partition_stub.sv" \
   "$root/tests/unit/top/tb_engine.sv" > "$build/build.log" 2>&1 || {

@@ -1,7 +1,3 @@
-// Engine testbench: ingest, sequencer, transpose memory and the partition
-// boundary registers, with stand-in partitions. It checks the read schedule,
-// the crop and write addresses, deskew and bank arbitration through the data
-// each stand-in lane receives, and the block exponents of every frame.
 module tb_engine;
 
   import tb_engine_pkg::*;
@@ -51,6 +47,7 @@ module tb_engine;
   logic         tm_active;
   logic [1:0]   tm_pass;
   logic         tm_pass_start;
+  logic         tm_discard;
   logic [7:0]   tm_cx;
   logic [7:0]   tm_cy;
   logic         write_busy;
@@ -64,7 +61,7 @@ module tb_engine;
   logic [3:0]   pass_done;
   logic [111:0] pass_peak;
   logic [7:0]   sat_event;
-  logic [3:0]   acc_sat_event;
+  logic [7:0]   acc_sat_event;
   logic         drain_start;
   logic         drain_active;
   logic         drain_done;
@@ -102,7 +99,7 @@ module tb_engine;
   logic [3:0]    p_pass_done;
   logic [111:0]  p_pass_peak;
   logic [7:0]    p_sat_event;
-  logic [3:0]    p_acc_sat_event;
+  logic [7:0]    p_acc_sat_event;
 
   hif_ingest u_ingest (
     .clk          (clk),
@@ -164,6 +161,7 @@ module tb_engine;
     .tm_active      (tm_active),
     .tm_pass        (tm_pass),
     .tm_pass_start  (tm_pass_start),
+    .tm_discard     (tm_discard),
     .tm_cx          (tm_cx),
     .tm_cy          (tm_cy),
     .write_busy     (write_busy),
@@ -215,6 +213,7 @@ module tb_engine;
     .active        (tm_active),
     .pass_num      (tm_pass),
     .pass_start    (tm_pass_start),
+    .discard       (tm_discard),
     .cx            (tm_cx),
     .cy            (tm_cy),
     .write_busy    (write_busy),
@@ -267,13 +266,13 @@ module tb_engine;
       .pass_done         (p_pass_done[p]),
       .pass_peak         (p_pass_peak[28*p +: 28]),
       .sat_event         (p_sat_event[2*p +: 2]),
-      .acc_sat_event     (p_acc_sat_event[p]),
+      .acc_sat_event     (p_acc_sat_event[2*p +: 2]),
       .mbist_done        (1'b0),
       .mbist_fail        (1'b0),
       .pass_done_out     (pass_done[p]),
       .pass_peak_out     (pass_peak[28*p +: 28]),
       .sat_event_out     (sat_event[2*p +: 2]),
-      .acc_sat_event_out (acc_sat_event[p]),
+      .acc_sat_event_out (acc_sat_event[2*p +: 2]),
       .mbist_done_out    (),
       .mbist_fail_out    ()
     );
@@ -294,7 +293,7 @@ module tb_engine;
       .pass_done     (p_pass_done[p]),
       .pass_peak     (p_pass_peak[28*p +: 28]),
       .sat_event     (p_sat_event[2*p +: 2]),
-      .acc_sat_event (p_acc_sat_event[p])
+      .acc_sat_event (p_acc_sat_event[2*p +: 2])
     );
   end
 
@@ -302,7 +301,7 @@ module tb_engine;
   int full_frames;
 
   function automatic void add_frame(int seed, int beats, bit first, int frames, int cx, int cy,
-                                    int s1, int s2, int s3, int s4, int out_exp,
+                                    int s1, int s2, int s3, int s4, int out_exp, int clip_pass,
                                     int p1, int p2, int p3, int p4);
     frame_t frame;
     frame.seed = seed;
@@ -313,6 +312,7 @@ module tb_engine;
     frame.cy = cy;
     frame.shifts = '{s1, s2, s3, s4};
     frame.out_exp = out_exp;
+    frame.clip_pass = clip_pass;
     for (int p = 0; p < 4; p++) begin
       frame.peak[0][p] = (p == 1) ? p1 : p1 >> (p + 1);
       frame.peak[1][p] = (p == 2) ? p2 : p2 >> (p + 1);
@@ -328,16 +328,16 @@ module tb_engine;
 
   initial begin
     full_frames = 0;
-    // sum A, three frames: a zero peak, the raise rule and a growth of 14
-    add_frame(1, 8192, 1, 2, 0, 255, 3, 10, 0, 31, 5, 'h3ffff, 0, (1 << 27) - 1, 100);
-    add_frame(2, 8192, 0, 2, 0, 255, 0, 0, 0, 0, 5, 0, 0, 1 << 20, (1 << 27) - 1);
-    add_frame(3, 8192, 0, 2, 0, 255, 0, 0, 0, 0, 5, 1 << 16, 1 << 14, 1, 1 << 15);
-    // sum B, one frame: the 31 ceiling and a clamped detection shift
-    add_frame(4, 8192, 1, 0, 64, 191, 31, 31, 31, 31, 0, 1, (1 << 27) - 1, 5, (1 << 27) - 1);
+    // sum A, three frames: a zero peak, the raise rule, negative need and clips
+    add_frame(1, 8192, 1, 2, 0, 255, 3, 10, 0, 31, 5, -1, 'h3ffff, 0, (1 << 27) - 1, 100);
+    add_frame(2, 8192, 0, 2, 0, 255, 0, 0, 0, 0, 5, 0, 0, 0, 1 << 20, (1 << 27) - 1);
+    add_frame(3, 8192, 0, 2, 0, 255, 0, 0, 0, 0, 5, 2, 1 << 16, 1 << 14, 1, 1 << 15);
+    // sum B, one frame: the 31 ceiling and a limited detection shift
+    add_frame(4, 8192, 1, 0, 64, 191, 31, 31, 31, 31, 0, 1, 1, (1 << 27) - 1, 5, (1 << 27) - 1);
     // sum C: a frame cut short by a sof, then two frames
-    add_frame(5, 3000, 1, 1, 255, 63, 0, 0, 0, 0, 63, 7, 7, 7, 7);
-    add_frame(6, 8192, 1, 1, 255, 63, 0, 0, 0, 0, 63, 1 << 13, 1 << 14, 0, 3);
-    add_frame(7, 8192, 0, 1, 255, 63, 0, 0, 0, 0, 63, 1 << 20, 1 << 21, 1 << 22, 1 << 23);
+    add_frame(5, 3000, 1, 1, 255, 63, 0, 0, 0, 0, 63, -1, 7, 7, 7, 7);
+    add_frame(6, 8192, 1, 1, 255, 63, 0, 0, 0, 0, 63, 3, 1 << 13, 1 << 14, 0, 3);
+    add_frame(7, 8192, 0, 1, 255, 63, 0, 0, 0, 0, 63, -1, 1 << 20, 1 << 21, 1 << 22, 1 << 23);
   end
 
   // sensor at full rate
@@ -430,6 +430,7 @@ module tb_engine;
     int peak_max [4];
     int want [4];
     int total;
+    int sat_want;
     cycle <= cycle + 1;
     if (!rst_n) begin
       cycle <= 0;
@@ -454,8 +455,11 @@ module tb_engine;
         if (pass_num == 2'd3) begin
           total = frame_shifts[0] + frame_shifts[1] + frame_shifts[2] + frame_shifts[3];
           total = 2 * (total - frame_list[current_frame].out_exp);
-          if (total > 127) begin
-            total = 127;
+          if (total > 32) begin
+            total = 32;
+          end
+          if (total < -32) begin
+            total = -32;
           end
           check(int'($signed(pass_det_shift)) == total,
                 $sformatf("frame %0d det shift %0d expected %0d", current_frame, $signed(pass_det_shift), total));
@@ -504,7 +508,7 @@ module tb_engine;
             end
           end
         end
-        next_exponents(peak_max, c, want);
+        next_exponents(peak_max, c, frame_list[current_frame].clip_pass, want);
         next_reference = want;
         for (int k = 0; k < 4; k++) begin
           check(int'(exponents[8*k +: 8]) == c[k],
@@ -515,8 +519,13 @@ module tb_engine;
                 $sformatf("frame %0d next shift %0d is %0d expected %0d", current_frame, k + 1,
                           next_shifts[5*k +: 5], want[k]));
         end
-        check(sat_count == 32'd128, $sformatf("frame %0d saturation count %0d", current_frame, sat_count));
-        check(acc_sat_count == 32'd64, $sformatf("frame %0d accumulate count %0d", current_frame, acc_sat_count));
+        case (frame_list[current_frame].clip_pass)
+          -1: sat_want = 0;
+          0: sat_want = 256;
+          default: sat_want = 128;
+        endcase
+        check(sat_count == 32'(sat_want), $sformatf("frame %0d saturation count %0d", current_frame, sat_count));
+        check(acc_sat_count == 32'd128, $sformatf("frame %0d accumulate count %0d", current_frame, acc_sat_count));
         $display("frame %0d done at %0d: shifts %0d %0d %0d %0d, next %0d %0d %0d %0d", current_frame, cycle,
                  frame_shifts[0], frame_shifts[1], frame_shifts[2], frame_shifts[3],
                  want[0], want[1], want[2], want[3]);
@@ -529,14 +538,6 @@ module tb_engine;
           $display("  frame start to frame start %0d cycles", frame_begin - frame_previous);
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ($time > 1080 && $time < 1130) begin
-      $display("%0d lv=%b port=%b bins=%0d %0d %0d %0d %0d %0d %0d %0d pv=%b pass=%0d", cycle, u_tm.u_write.lane_valid, u_tm.u_write.port_valid,
-        u_tm.u_write.lane_bin[0], u_tm.u_write.lane_bin[1], u_tm.u_write.lane_bin[2], u_tm.u_write.lane_bin[3],
-        u_tm.u_write.lane_bin[4], u_tm.u_write.lane_bin[5], u_tm.u_write.lane_bin[6], u_tm.u_write.lane_bin[7], p_tm_wr_valid, tm_pass);
     end
   end
 

@@ -12,6 +12,7 @@ package tb_engine_pkg;
     int cy;
     int shifts [4];
     int out_exp;
+    int clip_pass;
     int peak [4][4];
   } frame_t;
 
@@ -60,15 +61,20 @@ package tb_engine_pkg;
     return length;
   endfunction
 
-  // exponents of the next frame from the peaks and cumulative exponents of this one
-  function automatic void next_exponents(input int peak [4], input int c [4], output int shifts [4]);
+  // exponents of the next frame from the peaks and cumulative exponents of
+  // this one, and the pass whose outputs clipped (-1 for none)
+  function automatic void next_exponents(input int peak [4], input int c [4], input int clip_pass,
+                                         output int shifts [4]);
     int e [5];
     int previous_c;
+    int growth [4] = '{10, 10, 9, 9};
     e[0] = 0;
     for (int k = 1; k <= 4; k++) begin
       previous_c = (k == 1) ? 0 : c[k-2];
-      if (peak[k-1] != 0) begin
-        e[k] = previous_c + ((bit_length(peak[k-1]) > 14) ? bit_length(peak[k-1]) - 14 : 0);
+      if ((clip_pass >= 0) && (clip_pass < k - 1)) begin
+        e[k] = e[k-1] + growth[k-1];
+      end else if (peak[k-1] != 0) begin
+        e[k] = previous_c + bit_length(peak[k-1]) - 14;
       end else begin
         e[k] = c[k-1];
       end

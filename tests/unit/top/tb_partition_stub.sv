@@ -1,6 +1,5 @@
-// Partition stand-in for the engine testbench. Each lane checks every sample
-// it receives against the value the previous pass wrote, and returns tagged
-// outputs in bit-reversed order, released by its input like a real lane.
+// Each lane checks every sample against the value the pass before wrote, and
+// its outputs are released by its input, as a real lane's are.
 module tb_partition_stub #(
   parameter int P = 0,
   parameter int LATENCY = 12
@@ -20,7 +19,7 @@ module tb_partition_stub #(
   output logic         pass_done,
   output logic [27:0]  pass_peak,
   output logic [1:0]   sat_event,
-  output logic         acc_sat_event
+  output logic [1:0]   acc_sat_event
 );
 
   import tb_engine_pkg::*;
@@ -76,9 +75,13 @@ module tb_partition_stub #(
     endcase
   endfunction
 
+  // a raw pixel is used as its low 14 bits
   task automatic push_sample(int h, int value);
     int lane = 2 * P + h;
     int want = expected(lane, pushed[h] / size, pushed[h] % size);
+    if (pass == 0) begin
+      value = value & 16'h3fff;
+    end
     if (value != want) begin
       if (errors < 20) begin
         $display("ERROR partition %0d lane %0d pass %0d transform %0d sample %0d: got %08h expected %08h",
@@ -95,9 +98,10 @@ module tb_partition_stub #(
     output_t item;
     int lane;
     bit busy;
+    bit advance;
     tm_wr_valid   <= '0;
     sat_event     <= '0;
-    acc_sat_event <= 1'b0;
+    acc_sat_event <= '0;
     cycle = cycle + 1;
     if (!rst_n) begin
       pass_done <= 1'b0;
@@ -121,7 +125,10 @@ module tb_partition_stub #(
       end
 
       // words from the transpose memory
-      if (rd_valid_q && P == 0 && $time < 700) $display("%0t stub0 word lane %0d pass %0d", $time, rd_lane_q, pass);
+      if (rd_valid_q && flush_seen) begin
+        $display("ERROR partition %0d word after pass_flush", P);
+        errors++;
+      end
       if (rd_valid_q) begin
         for (int h = 0; h < 2; h++) begin
           lane = 2 * P + h;
@@ -143,7 +150,7 @@ module tb_partition_stub #(
 
       // one sample a cycle into each lane, flush samples after the last
       for (int h = 0; h < 2; h++) begin
-        bit advance = 0;
+        advance = 0;
         if (fifo[h].size() != 0) begin
           void'(fifo[h].pop_front());
           advance = 1;
@@ -168,13 +175,13 @@ module tb_partition_stub #(
           int bin;
           item = pending[h].pop_front();
           bin = bitrev(item.position, (size == 256) ? 8 : 7);
+          sat_event[h] <= (pass == frame_list[current_frame].clip_pass) && (item.position == 0);
           if (pass != 3) begin
             tm_wr_valid[h] <= 1'b1;
             tm_wr_bin[8*h +: 8] <= 8'(bin);
             tm_wr_data[32*h +: 32] <= tag(pass + 1, 8 * item.transform + lane, bin);
-            sat_event[h] <= (pass == 1) && (item.position == 0);
-          end else if ((h == 0) && (item.position == 0)) begin
-            acc_sat_event <= 1'b1;
+          end else if (item.position == 0) begin
+            acc_sat_event[h] <= 1'b1;
           end
         end
       end

@@ -1,0 +1,307 @@
+module hif_tm (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          test_enable,
+
+  input  logic          rd_valid,
+  input  logic [3:0]    rd_bank,
+  input  logic [7:0]    rd_addr,
+  input  logic [2:0]    rd_lane,
+  input  logic          rd_all,
+
+  input  logic          raw_valid,
+  input  logic [3:0]    raw_bank,
+  input  logic [7:0]    raw_addr,
+  input  logic [255:0]  raw_data,
+  output logic          raw_grant,
+
+  input  logic          active,
+  input  logic [1:0]    pass_num,
+  input  logic          pass_start,
+  input  logic          discard,
+  input  logic [7:0]    cx,
+  input  logic [7:0]    cy,
+  output logic          write_busy,
+
+  input  logic [7:0]    part_wr_valid,
+  input  logic [63:0]   part_wr_bin,
+  input  logic [255:0]  part_wr_data,
+  output logic [3:0]    part_rd_valid,
+  output logic [11:0]   part_rd_lane,
+  output logic [1023:0] part_rd_data,
+
+  input  logic          bist_active,
+  input  logic          bist_ce,
+  input  logic          bist_we,
+  input  logic [7:0]    bist_addr,
+  input  logic          bist_data,
+  input  logic          bist_check,
+  output logic [15:0]   bist_error
+);
+
+  logic         reset;
+
+  logic         queue_valid;
+  logic [3:0]   queue_bank;
+  logic [7:0]   queue_addr;
+  logic [255:0] queue_data;
+  logic         queue_grant;
+
+  logic [15:0]  read_hit;
+  logic [15:0]  queue_hit;
+  logic [15:0]  raw_hit;
+  logic [15:0]  queue_access;
+  logic [15:0]  raw_access;
+  logic [15:0]  bank_access;
+
+  logic [15:0]  bank_ce;
+  logic [15:0]  bank_we;
+  logic [15:0]  bank_raw;
+  logic [7:0]   bank_addr [16];
+  logic [255:0] bank_rdata [16];
+  logic [255:0] column [16];
+  logic [255:0] queue_word;
+  logic [255:0] raw_word;
+  logic         clk_queue_word;
+  logic         clk_raw_word;
+
+  logic         tag1_valid;
+  logic [15:0]  tag1_bank;
+  logic [2:0]   tag1_lane;
+  logic         tag1_all;
+  logic         tag2_valid;
+  logic [15:0]  tag2_bank;
+  logic [2:0]   tag2_lane;
+  logic         tag2_all;
+  logic         tag3_valid;
+  logic [15:0]  tag3_bank;
+  logic [2:0]   tag3_lane;
+  logic         tag3_all;
+  logic [3:0]   tag3_part;
+  logic [255:0] read_word;
+
+  logic         control_enable;
+  logic         clk_control;
+
+  assign reset = !rst_n;
+
+  // write path
+  hif_tm_write u_write (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
+    .active        (active),
+    .pass_num      (pass_num),
+    .pass_start    (pass_start),
+    .discard       (discard),
+    .cx            (cx),
+    .cy            (cy),
+    .part_wr_valid (part_wr_valid),
+    .part_wr_bin   (part_wr_bin),
+    .part_wr_data  (part_wr_data),
+    .queue_valid   (queue_valid),
+    .queue_bank    (queue_bank),
+    .queue_addr    (queue_addr),
+    .queue_data    (queue_data),
+    .queue_pop     (queue_grant),
+    .busy          (write_busy)
+  );
+
+  // bank arbitration
+  // Raw reads are never held back. A queued write waits while its bank is
+  // read, and the ingest waits for both.
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      read_hit[b]  = rd_valid && (rd_bank == 4'(b));
+      queue_hit[b] = queue_valid && (queue_bank == 4'(b));
+      raw_hit[b]   = raw_valid && (raw_bank == 4'(b));
+    end
+  end
+
+  assign queue_grant  = queue_valid && !(|(queue_hit & read_hit));
+  assign queue_access = queue_grant ? queue_hit : 16'd0;
+  assign raw_grant    = raw_valid && !(|(raw_hit & (read_hit | queue_access)));
+  assign raw_access   = raw_grant ? raw_hit : 16'd0;
+  assign bank_access  = read_hit | queue_access | raw_access;
+
+  for (genvar b = 0; b < 16; b++) begin : g_single_access
+    assert property (@(posedge clk) disable iff (reset) $onehot0({read_hit[b], queue_access[b], raw_access[b]}))
+      else $error("tm bank %0d asked for two accesses", b);
+  end
+
+  assert property (@(posedge clk) disable iff (reset) bist_active |-> !(rd_valid || queue_valid || raw_valid))
+    else $error("tm access during mbist");
+
+  // bank requests
+  assign control_enable = rd_valid || queue_valid || raw_valid || (|bank_ce)
+                       || tag1_valid || tag2_valid || tag3_valid || (|part_rd_valid);
+
+  hif_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_enable || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_control)
+  );
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      bank_ce <= '0;
+    end else begin
+      bank_ce <= bank_access;
+    end
+  end
+
+  for (genvar b = 0; b < 16; b++) begin : g_bank
+    logic clk_request;
+    logic clk_column;
+
+    hif_clock_gate u_gate_request (
+      .clk         (clk),
+      .enable      (bank_access[b] || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_request)
+    );
+
+    logic       we_q;
+    logic       raw_q;
+    logic [7:0] addr_q;
+    logic [255:0] column_q;
+
+    always_ff @(posedge clk_request) begin
+      we_q  <= !read_hit[b];
+      raw_q <= raw_access[b];
+      if (read_hit[b]) begin
+        addr_q <= rd_addr;
+      end else if (raw_access[b]) begin
+        addr_q <= raw_addr;
+      end else begin
+        addr_q <= queue_addr;
+      end
+    end
+
+    assign bank_we[b]   = we_q;
+    assign bank_raw[b]  = raw_q;
+    assign bank_addr[b] = addr_q;
+
+    hif_tm_bank u_bank (
+      .clk         (clk),
+      .ce          (bank_ce[b]),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       (bank_raw[b] ? raw_word : queue_word),
+      .rdata       (bank_rdata[b]),
+      .bist_active (bist_active),
+      .bist_ce     (bist_ce),
+      .bist_we     (bist_we),
+      .bist_addr   (bist_addr),
+      .bist_data   (bist_data),
+      .bist_check  (bist_check),
+      .bist_error  (bist_error[b])
+    );
+
+    // column read register
+    hif_clock_gate u_gate_column (
+      .clk         (clk),
+      .enable      ((tag2_valid && tag2_bank[b]) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_column)
+    );
+
+    always_ff @(posedge clk_column) begin
+      column_q <= bank_rdata[b];
+    end
+
+    assign column[b] = column_q;
+  end
+
+  // write data
+  hif_clock_gate u_gate_queue_word (
+    .clk         (clk),
+    .enable      (queue_grant || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_queue_word)
+  );
+
+  always_ff @(posedge clk_queue_word) begin
+    queue_word <= queue_data;
+  end
+
+  hif_clock_gate u_gate_raw_word (
+    .clk         (clk),
+    .enable      (raw_grant || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_raw_word)
+  );
+
+  always_ff @(posedge clk_raw_word) begin
+    raw_word <= raw_data;
+  end
+
+  // read tags
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      tag1_valid <= 1'b0;
+      tag2_valid <= 1'b0;
+      tag3_valid <= 1'b0;
+    end else begin
+      tag1_valid <= rd_valid;
+      tag2_valid <= tag1_valid;
+      tag3_valid <= tag2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    tag1_bank <= read_hit;
+    tag1_lane <= rd_lane;
+    tag1_all  <= rd_all;
+    tag2_bank <= tag1_bank;
+    tag2_lane <= tag1_lane;
+    tag2_all  <= tag1_all;
+    tag3_bank <= tag2_bank;
+    tag3_lane <= tag2_lane;
+    tag3_all  <= tag2_all;
+  end
+
+  // read mux
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 16; b++) begin
+      read_word = read_word | (column[b] & {256{tag3_bank[b]}});
+    end
+  end
+
+  // spine registers
+  for (genvar p = 0; p < 4; p++) begin : g_spine
+    logic clk_spine;
+
+    assign tag3_part[p] = tag3_valid && (tag3_all || (tag3_lane[2:1] == 2'(p)));
+
+    hif_clock_gate u_gate_spine (
+      .clk         (clk),
+      .enable      (tag3_part[p] || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_spine)
+    );
+
+    logic [255:0] spine_q;
+
+    always_ff @(posedge clk_spine) begin
+      spine_q <= read_word;
+    end
+
+    assign part_rd_data[256*p +: 256] = spine_q;
+
+    always_ff @(posedge clk_control) begin
+      if (reset) begin
+        part_rd_valid[p] <= 1'b0;
+      end else begin
+        part_rd_valid[p] <= tag3_part[p];
+      end
+    end
+
+    always_ff @(posedge clk_control) begin
+      part_rd_lane[3*p +: 3] <= tag3_lane;
+    end
+  end
+
+endmodule
