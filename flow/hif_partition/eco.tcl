@@ -1,0 +1,1 @@
+repair_timing -setup -setup_margin 0
