@@ -5,7 +5,23 @@ module hif_clock_mux (
   output logic clk_out
 );
 
-  // select is test_mode, static in every mode, so plain logic cannot glitch
-  assign clk_out = select ? clk_test : clk_func;
+  logic select_n;
+
+  // Kit cells keep synthesis from adding a consensus term, which would leave
+  // a timing arc from clk_test through the mux with select held at 0.
+  (* keep *)
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  (* keep *)
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1 (clk_test),
+    .A2 (select),
+    .B1 (clk_func),
+    .B2 (select_n),
+    .Y  (clk_out)
+  );
 
 endmodule
