@@ -175,6 +175,9 @@ Accumulation
   the stored value and saturate at 2^32 - 1 (a clip is an accumulate
   saturation event). The first frame of a sum does not read the sum banks.
 
+The add with saturation closes in one cycle, from the registered bank read
+data to the bank's write port.
+
 The output exponent, the total exponent ``C_4`` and the first-frame flag of a
 frame are latched by each partition at the start of that frame's pass 4 and
 held until the pass is complete, so a change of settings for the next sum
@@ -204,6 +207,13 @@ pass 3 result, row ``y``   ``n`` (columns ``8n..8n+7``)           ``y``
 A raw word of row group ``m`` and the pass 1 result of row group ``m`` use the
 same 128 slots, so a result overwrites raw words of its own group, which have
 all been read by then.
+
+Read path
+~~~~~~~~~
+
+A read reaches a partition's input register within 5 cycles of its bank
+address register: the address register, the bank, the column read register,
+the spine read register and the partition input register.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -370,3 +380,34 @@ the AHB domain and the ungated trunk toggle.
 
 No SRAM is enabled in a cycle without an access. A read is issued only when
 its data will be used.
+
+Size
+----
+
+``LANES_PER_PARTITION`` is 2, the planned value. The first synthesis of the
+complete RTL gave the counts below (slow corner, before placement).
+
+=================================== ========= =========
+unit                                cells     area um2
+=================================== ========= =========
+partition, lane (each of two)       29,678    4,347
+partition, detection and sum banks  12,038    1,598
+partition, TM port and table        2,733     451
+partition, other                    1,012     159
+partition total                     75,139    10,903
+top, transpose memory               29,396    4,698
+top, sequencer                      3,376     513
+top, image output                   3,121     695
+top, ingest                         1,613     301
+top, register file                  1,454     228
+top, AHB slave and MBIST            578       98
+top, other                          2,621     262
+top total (own logic)               42,159    6,796
+=================================== ========= =========
+
+The partition is within 2% of its estimate of 74,000 cells, so two lanes are
+kept and the one-lane word map is not designed. The top's own logic is 50%
+over its estimate of 28,000 cells, mostly the 4,096 column read registers and
+the lane deskew of the transpose memory, and its planned size is taken as
+42,000 cells. Both stay within the specification's ceilings (148,000 and
+56,000 cells).
