@@ -37,12 +37,6 @@ module hif_detect (
   logic                     drain_enable;
   logic                     bank_enable;
 
-  logic                     first;
-  logic                     shift_left;
-  logic                     shift_zero;
-  logic [4:0]               shift_amount;
-  logic [31:0]              over_mask;
-
   logic [1:0]               read_next;
   logic [1:0][1:0]          read_bank;
   logic [1:0][7:0]          read_addr;
@@ -93,23 +87,6 @@ module hif_detect (
     .gated_clk   (clk_bank)
   );
 
-  // exponent shift d, decoded once a pass
-  always_ff @(posedge clk_acc) begin
-    if (pass4_start) begin
-      first        <= first_frame;
-      shift_left   <= !det_shift[7];
-      shift_zero   <= $signed(det_shift) <= -8'sd32;
-      shift_amount <= det_shift[4:0];
-      if (det_shift[7]) begin
-        over_mask <= '0;
-      end else if (det_shift[6:5] != 2'b00) begin
-        over_mask <= '1;
-      end else begin
-        over_mask <= ~(32'hffff_ffff >> det_shift[4:0]);
-      end
-    end
-  end
-
   // detection, one pipeline a lane
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     hif_detect_lane #(
@@ -118,11 +95,8 @@ module hif_detect (
       .clk          (clk_acc),
       .rst_n        (rst_n),
       .start        (pass4_start),
-      .first_frame  (first),
-      .shift_left   (shift_left),
-      .shift_zero   (shift_zero),
-      .shift_amount (shift_amount),
-      .over_mask    (over_mask),
+      .first_frame  (first_frame),
+      .det_shift    (det_shift),
       .out_valid    (out_valid[lane] && pass4_active),
       .out_first    (out_first[lane]),
       .out_last     (out_last[lane]),
@@ -159,6 +133,7 @@ module hif_detect (
   );
 
   // Sum bank controls come from registers, set a cycle ahead by the lanes.
+  // Only the enable is qualified, the other controls load in every cycle.
   // Lane 1 runs one cycle behind lane 0 on the next row, so no bank is asked
   // twice in a cycle. The drain never overlaps a pass 4.
   always_comb begin
@@ -177,18 +152,16 @@ module hif_detect (
       end else begin
         acc_ce[bank] <= |bank_users[bank];
       end
-      if (|bank_users[bank]) begin
-        acc_we[bank]         <= bank_users[bank][1] || bank_users[bank][3];
-        acc_from_lane1[bank] <= bank_users[bank][2] || bank_users[bank][3];
-        if (bank_users[bank][0]) begin
-          acc_addr[bank] <= read_addr[0];
-        end else if (bank_users[bank][1]) begin
-          acc_addr[bank] <= write_addr[0];
-        end else if (bank_users[bank][2]) begin
-          acc_addr[bank] <= read_addr[1];
-        end else begin
-          acc_addr[bank] <= write_addr[1];
-        end
+      acc_we[bank]         <= bank_users[bank][1] || bank_users[bank][3];
+      acc_from_lane1[bank] <= bank_users[bank][2] || bank_users[bank][3];
+      if (bank_users[bank][0]) begin
+        acc_addr[bank] <= read_addr[0];
+      end else if (bank_users[bank][1]) begin
+        acc_addr[bank] <= write_addr[0];
+      end else if (bank_users[bank][2]) begin
+        acc_addr[bank] <= read_addr[1];
+      end else begin
+        acc_addr[bank] <= write_addr[1];
       end
     end
   end

@@ -42,7 +42,8 @@ module hif_lane (
 
   // The whole lane advances by one step in the cycle after each input
   // sample, so an output leaves this many cycles after the sample that
-  // pushes it out.
+  // pushes it out. Pipeline registers inside the lane add samples to the
+  // release depth, not cycles.
   /* verilator lint_off UNUSEDPARAM */
   localparam int LANE_LATENCY = 2;
   /* verilator lint_on UNUSEDPARAM */

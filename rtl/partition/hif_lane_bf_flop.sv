@@ -29,8 +29,11 @@ module hif_lane_bf_flop #(
   logic [7:0]            prev_tag;
   logic [7:0]            cur_tag_now;
   logic [7:0]            prev_tag_now;
-  logic                  phase;
-  logic                  rotate;
+  logic [7:0]            count_next;
+  logic [3:0]            phase_early;
+  logic [3:0]            rotate_early;
+  logic [3:0]            phase;
+  logic [3:0]            rotate;
   logic signed [Width:0] line_re [Depth];
   logic signed [Width:0] line_im [Depth];
   logic signed [Width:0] delayed_re;
@@ -72,34 +75,50 @@ module hif_lane_bf_flop #(
   assign block_start  = (index == '0);
   assign cur_tag_now  = block_start ? in_tag : cur_tag;
   assign prev_tag_now = block_start ? cur_tag : prev_tag;
-  assign phase        = index[PhaseBit];
-  assign rotate       = Rotate && index[PhaseBit] && index[PhaseBit+1];
+  assign count_next   = index + 8'd1;
+
+  // Butterfly selects, decoded from the count a sample ahead and held in
+  // copies that each drive one group of muxes. A first sample starts the
+  // lower half whatever the count holds.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      phase_early  <= '0;
+      rotate_early <= '0;
+    end else begin
+      phase_early  <= {4{count_next[PhaseBit]}};
+      rotate_early <= {4{Rotate && count_next[PhaseBit] && count_next[PhaseBit+1]}};
+    end
+  end
+
+  assign phase  = phase_early & {4{!in_first}};
+  assign rotate = rotate_early & {4{!in_first}};
 
   // butterfly, with the lower input taken times -j where rotate is set
   assign delayed_re = line_re[Depth-1];
   assign delayed_im = line_im[Depth-1];
-  assign operand_re = rotate ? (Width+1)'(in_im) : (Width+1)'(in_re);
-  assign operand_im = rotate ? (Width+1)'(in_re) : (Width+1)'(in_im);
+  assign operand_re = rotate[0] ? (Width+1)'(in_im) : (Width+1)'(in_re);
+  assign operand_im = rotate[1] ? (Width+1)'(in_re) : (Width+1)'(in_im);
   assign sum_re     = delayed_re + operand_re;
   assign sum_im     = delayed_im + operand_im;
   assign diff_re    = delayed_re - operand_re;
   assign diff_im    = delayed_im - operand_im;
 
+  assign result_re   = phase[0] ? sum_re : delayed_re;
+  assign feedback_re = phase[1] ? diff_re : (Width+1)'(in_re);
+
   always_comb begin
-    if (!phase) begin
-      result_re   = delayed_re;
-      result_im   = delayed_im;
-      feedback_re = (Width+1)'(in_re);
+    if (!phase[2]) begin
+      result_im = delayed_im;
+    end else if (rotate[2]) begin
+      result_im = diff_im;
+    end else begin
+      result_im = sum_im;
+    end
+    if (!phase[3]) begin
       feedback_im = (Width+1)'(in_im);
-    end else if (rotate) begin
-      result_re   = sum_re;
-      result_im   = diff_im;
-      feedback_re = diff_re;
+    end else if (rotate[3]) begin
       feedback_im = sum_im;
     end else begin
-      result_re   = sum_re;
-      result_im   = sum_im;
-      feedback_re = diff_re;
       feedback_im = diff_im;
     end
   end
@@ -113,7 +132,7 @@ module hif_lane_bf_flop #(
       out_first <= 1'b0;
       out_tag   <= '0;
     end else begin
-      count     <= index + 8'd1;
+      count     <= count_next;
       cur_tag   <= cur_tag_now;
       prev_tag  <= prev_tag_now;
       out_first <= (index == 8'(Depth));

@@ -50,6 +50,15 @@ module hif_lane_bf_ram #(
   logic                    bypass;
   logic                    phase;
   logic                    rotate;
+  logic                    stage_first;
+  logic [7:0]              stage_tag;
+  logic                    stage_pending;
+  logic [AddressWidth-1:0] stage_address;
+  logic [3:0]              stage_bypass;
+  logic [3:0]              stage_phase;
+  logic [3:0]              stage_rotate;
+  logic signed [Width-1:0] stage_re;
+  logic signed [Width-1:0] stage_im;
   logic                    read_enable;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]             read_data;
@@ -134,64 +143,102 @@ module hif_lane_bf_ram #(
     held_im <= in_im;
   end
 
+  // Butterfly controls of the held sample. The memory word read for it is
+  // registered at the next advance, together with the sample and these
+  // controls, and the butterfly works one advance later, so the slow read
+  // data never reaches an adder in the cycle of the read.
+  assign bypass = First && !cur_tag[1];
+  assign phase  = index[AddressWidth];
+  assign rotate = !First && cur_tag[1] && index[7] && index[6];
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      stage_first   <= 1'b0;
+      stage_tag     <= '0;
+      stage_pending <= 1'b0;
+      stage_bypass  <= '0;
+      stage_phase   <= '0;
+      stage_rotate  <= '0;
+    end else begin
+      stage_pending <= !bypass && cur_tag[0];
+      stage_bypass  <= {4{bypass}};
+      stage_phase   <= {4{phase}};
+      stage_rotate  <= {4{rotate}};
+      if (bypass) begin
+        stage_first <= held_first;
+        stage_tag   <= held_tag;
+      end else begin
+        stage_first <= (index == 8'(Depth));
+        stage_tag   <= (index < 8'(Depth)) ? prev_tag : cur_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stage_address <= index[AddressWidth-1:0];
+    stage_re      <= held_re;
+    stage_im      <= held_im;
+    delayed_re    <= read_data[Width:0];
+    delayed_im    <= read_data[32+Width:32];
+  end
+
   // butterfly
-  assign bypass     = First && !cur_tag[1];
-  assign phase      = index[AddressWidth];
-  assign rotate     = !First && cur_tag[1] && index[7] && index[6];
-  assign delayed_re = read_data[Width:0];
-  assign delayed_im = read_data[32+Width:32];
-  assign operand_re = rotate ? (Width+1)'(held_im) : (Width+1)'(held_re);
-  assign operand_im = rotate ? (Width+1)'(held_re) : (Width+1)'(held_im);
+  assign operand_re = stage_rotate[0] ? (Width+1)'(stage_im) : (Width+1)'(stage_re);
+  assign operand_im = stage_rotate[1] ? (Width+1)'(stage_re) : (Width+1)'(stage_im);
   assign sum_re     = delayed_re + operand_re;
   assign sum_im     = delayed_im + operand_im;
   assign diff_re    = delayed_re - operand_re;
   assign diff_im    = delayed_im - operand_im;
 
+  // each mux has its own copy of the selects
   always_comb begin
-    if (bypass) begin
-      result_re   = (Width+1)'(held_re);
-      result_im   = (Width+1)'(held_im);
-      feedback_re = (Width+1)'(held_re);
-      feedback_im = (Width+1)'(held_im);
-    end else if (!phase) begin
-      result_re   = delayed_re;
-      result_im   = delayed_im;
-      feedback_re = (Width+1)'(held_re);
-      feedback_im = (Width+1)'(held_im);
-    end else if (rotate) begin
-      result_re   = sum_re;
-      result_im   = diff_im;
+    if (stage_bypass[0]) begin
+      result_re = (Width+1)'(stage_re);
+    end else if (!stage_phase[0]) begin
+      result_re = delayed_re;
+    end else begin
+      result_re = sum_re;
+    end
+    if (stage_bypass[1] || !stage_phase[1]) begin
+      feedback_re = (Width+1)'(stage_re);
+    end else begin
       feedback_re = diff_re;
+    end
+    if (stage_bypass[2]) begin
+      result_im = (Width+1)'(stage_im);
+    end else if (!stage_phase[2]) begin
+      result_im = delayed_im;
+    end else if (stage_rotate[2]) begin
+      result_im = diff_im;
+    end else begin
+      result_im = sum_im;
+    end
+    if (stage_bypass[3] || !stage_phase[3]) begin
+      feedback_im = (Width+1)'(stage_im);
+    end else if (stage_rotate[3]) begin
       feedback_im = sum_im;
     end else begin
-      result_re   = sum_re;
-      result_im   = sum_im;
-      feedback_re = diff_re;
       feedback_im = diff_im;
     end
   end
 
-  // The write is registered and made at the next advance, which is at least
-  // two advances before the same address is read again.
+  // The write is registered and made at the next advance, three advances
+  // after the read of the same sample and far ahead of the next read of
+  // its address.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       out_first     <= 1'b0;
       out_tag       <= '0;
     end else begin
-      write_pending <= !bypass && cur_tag[0];
-      if (bypass) begin
-        out_first <= held_first;
-        out_tag   <= held_tag;
-      end else begin
-        out_first <= (index == 8'(Depth));
-        out_tag   <= (index < 8'(Depth)) ? prev_tag : cur_tag;
-      end
+      write_pending <= stage_pending;
+      out_first     <= stage_first;
+      out_tag       <= stage_tag;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    write_address <= index[AddressWidth-1:0];
+    write_address <= stage_address;
     write_data    <= {32'(feedback_im), 32'(feedback_re)};
     out_re        <= result_re;
     out_im        <= result_im;

@@ -28,26 +28,25 @@ module hif_lane_input (
   logic                     gated_clk;
   logic                     held_first;
   logic                     held_flush;
-  logic signed [15:0]       held_re;
-  logic signed [15:0]       held_im;
+  logic [1:0][15:0]         held_re;
+  logic [1:0][15:0]         held_im;
   logic                     held_size256;
   logic                     held_inverse;
   logic                     held_coef_en;
   logic [4:0]               held_shift;
-  logic [7:0][2:0]          coef_digits_re;
-  logic [7:0][2:0]          coef_digits_im;
-  logic [7:0][2:0]          held_coef_re;
-  logic [7:0][2:0]          held_coef_im;
+  logic [7:0][3:0]          coef_digits_re;
+  logic [7:0][3:0]          coef_digits_im;
+  logic                     next_coef_en;
+  logic [1:0][7:0][3:0]     factor_re;
+  logic [1:0][7:0][3:0]     factor_im;
   logic [7:0]               count;
   logic [7:0]               index;
   logic [7:0]               block_tag;
   logic                     block_coef_en;
   logic [7:0]               tag;
   logic                     coef_en;
-  logic [7:0][2:0]          factor_re;
-  logic [7:0][2:0]          factor_im;
-  logic [1:0]               pipe_first;
-  logic [7:0]               pipe_tag [2];
+  logic [2:0]               pipe_first;
+  logic [7:0]               pipe_tag [3];
   logic signed [18:0]       product_re;
   logic signed [18:0]       product_im;
 
@@ -71,17 +70,25 @@ module hif_lane_input (
     .digits (coef_digits_im)
   );
 
+  // The coefficient switch of the arriving sample is known here: its own
+  // setting for a first sample, else that of its block, which the held
+  // sample updates in this cycle if it advances. Without a coefficient the
+  // sample is multiplied by 1.0 (digit 7 is +1), which is exact.
+  assign next_coef_en = in_first ? in_coef_en : (valid ? coef_en : block_coef_en);
+
   always_ff @(posedge clk) begin
     held_first   <= in_first;
     held_flush   <= in_flush;
-    held_re      <= in_flush ? '0 : in_re;
-    held_im      <= in_flush ? '0 : in_im;
     held_size256 <= in_size256;
     held_inverse <= in_inverse;
     held_coef_en <= in_coef_en;
     held_shift   <= in_shift;
-    held_coef_re <= coef_digits_re;
-    held_coef_im <= coef_digits_im;
+    for (int copy = 0; copy < 2; copy++) begin
+      held_re[copy]   <= in_flush ? '0 : in_re;
+      held_im[copy]   <= in_flush ? '0 : in_im;
+      factor_re[copy] <= next_coef_en ? coef_digits_re : {4'b0001, 28'd0};
+      factor_im[copy] <= next_coef_en ? coef_digits_im : 32'd0;
+    end
   end
 
   // clock gate
@@ -136,18 +143,14 @@ module hif_lane_input (
       count         <= index + 8'd1;
       block_tag     <= tag;
       block_coef_en <= coef_en;
-      pipe_first    <= {pipe_first[0], held_first};
+      pipe_first    <= {pipe_first[1:0], held_first};
       pipe_tag[0]   <= tag;
       pipe_tag[1]   <= pipe_tag[0];
-      out_first     <= pipe_first[1];
-      out_tag       <= pipe_tag[1];
+      pipe_tag[2]   <= pipe_tag[1];
+      out_first     <= pipe_first[2];
+      out_tag       <= pipe_tag[2];
     end
   end
-
-  // Without a coefficient the sample is multiplied by 1.0 (digit 7 is +1),
-  // which is exact.
-  assign factor_re = coef_en ? held_coef_re : {3'b001, 21'd0};
-  assign factor_im = coef_en ? held_coef_im : 24'd0;
 
   hif_lane_cmul #(
     .Width    (16),
@@ -165,7 +168,7 @@ module hif_lane_input (
   // conjugate for the inverse
   always_ff @(posedge gated_clk) begin
     out_re <= product_re;
-    out_im <= pipe_tag[1][2] ? -product_im : product_im;
+    out_im <= pipe_tag[2][2] ? -product_im : product_im;
   end
 
 endmodule

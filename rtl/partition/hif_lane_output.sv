@@ -35,6 +35,7 @@ module hif_lane_output #(
   logic [7:0]              conj_index;
   logic signed [Width-1:0] conj_re;
   logic signed [Width-1:0] conj_im;
+  logic [1:0][4:0]         conj_shift;
   logic [Width-1:0]        abs_re;
   logic [Width-1:0]        abs_im;
   logic                    shift_first;
@@ -44,8 +45,10 @@ module hif_lane_output #(
   logic signed [Width:0]   shift_re;
   logic signed [Width:0]   shift_im;
   logic [Width-1:0]        shift_mag;
-  logic signed [Width:0]   round_re;
-  logic signed [Width:0]   round_im;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0]             round_re;
+  logic [16:0]             round_im;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                    clip_re;
   logic                    clip_im;
   logic [7:0]              reversed;
@@ -90,10 +93,11 @@ module hif_lane_output #(
 
   always_ff @(posedge gated_clk) begin
     conj_index <= index;
+    conj_shift <= {2{in_tag[7:3]}};
     conj_re    <= in_re;
     conj_im    <= in_tag[2] ? -in_im : in_im;
-    abs_re     <= in_re[Width-1] ? Width'(-in_re) : Width'(in_re);
-    abs_im     <= in_im[Width-1] ? Width'(-in_im) : Width'(in_im);
+    abs_re     <= (in_re ^ {Width{in_re[Width-1]}}) + Width'(in_re[Width-1]);
+    abs_im     <= (in_im ^ {Width{in_im[Width-1]}}) + Width'(in_im[Width-1]);
   end
 
   // bin of a 128-point transform from the 8-bit reverse
@@ -118,28 +122,30 @@ module hif_lane_output #(
   end
 
   always_ff @(posedge gated_clk) begin
-    shift_re  <= signed'({conj_re, 1'b0}) >>> conj_tag[7:3];
-    shift_im  <= signed'({conj_im, 1'b0}) >>> conj_tag[7:3];
+    shift_re  <= signed'({conj_re, 1'b0}) >>> conj_shift[0];
+    shift_im  <= signed'({conj_im, 1'b0}) >>> conj_shift[1];
     shift_mag <= (abs_re > abs_im) ? abs_re : abs_im;
     shift_bin <= conj_tag[1] ? reversed : {1'b0, reversed[7:1]};
   end
 
-  // rounding and saturation
-  assign round_re = (shift_re + (Width+1)'(1)) >>> 1;
-  assign round_im = (shift_im + (Width+1)'(1)) >>> 1;
-  assign clip_re  = (round_re > (Width+1)'(32767)) || (round_re < -(Width+1)'(32768));
-  assign clip_im  = (round_im > (Width+1)'(32767)) || (round_im < -(Width+1)'(32768));
+  // Rounding and saturation. The rounded value (x + 1) >>> 1 leaves the
+  // 16-bit range exactly when x > 65534 or x < -65537, so the clip is found
+  // on x itself, beside the add.
+  assign round_re = shift_re[16:0] + 17'd1;
+  assign round_im = shift_im[16:0] + 17'd1;
+  assign clip_re  = (shift_re > (Width+1)'(65534)) || (shift_re < -(Width+1)'(65537));
+  assign clip_im  = (shift_im > (Width+1)'(65534)) || (shift_im < -(Width+1)'(65537));
 
   always_ff @(posedge gated_clk) begin
     if (clip_re) begin
-      out_re <= round_re[Width] ? 16'h8000 : 16'h7fff;
+      out_re <= shift_re[Width] ? 16'h8000 : 16'h7fff;
     end else begin
-      out_re <= round_re[15:0];
+      out_re <= round_re[16:1];
     end
     if (clip_im) begin
-      out_im <= round_im[Width] ? 16'h8000 : 16'h7fff;
+      out_im <= shift_im[Width] ? 16'h8000 : 16'h7fff;
     end else begin
-      out_im <= round_im[15:0];
+      out_im <= round_im[16:1];
     end
     out_bin <= shift_bin;
     out_mag <= 28'(shift_mag);

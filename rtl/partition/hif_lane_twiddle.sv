@@ -23,17 +23,18 @@ module hif_lane_twiddle #(
   logic                    gate_open;
   logic                    gated_clk;
   logic [7:0]              count;
+  logic [7:0]              position;
   logic [7:0]              index;
   logic signed [15:0]      rom_re;
   logic signed [15:0]      rom_im;
-  logic [7:0][2:0]         digits_re;
-  logic [7:0][2:0]         digits_im;
-  logic [7:0][2:0]         factor_re;
-  logic [7:0][2:0]         factor_im;
-  logic signed [Width-1:0] held_re;
-  logic signed [Width-1:0] held_im;
-  logic [2:0]              pipe_first;
-  logic [7:0]              pipe_tag [3];
+  logic [7:0][3:0]         digits_re;
+  logic [7:0][3:0]         digits_im;
+  logic [1:0][7:0][3:0]    factor_re;
+  logic [1:0][7:0][3:0]    factor_im;
+  logic [1:0][Width-1:0]   held_re;
+  logic [1:0][Width-1:0]   held_im;
+  logic [3:0]              pipe_first;
+  logic [7:0]              pipe_tag [4];
 
   // clock gate
   always_ff @(posedge clk) begin
@@ -47,34 +48,29 @@ module hif_lane_twiddle #(
     .gated_clk   (gated_clk)
   );
 
-  // position in the transform
-  always_comb begin
-    if (in_first) begin
-      index = '0;
-    end else if (in_tag[1]) begin
-      index = count;
-    end else begin
-      index = {1'b0, count[6:0]};
-    end
-  end
+  // Position in the transform. The table is addressed by the running count
+  // alone, and entry 0 (1.0) is selected after it for a first sample, so that
+  // the late first flag does not pass through the table.
+  assign position = in_tag[1] ? count : {1'b0, count[6:0]};
+  assign index    = in_first ? '0 : position;
 
   // twiddle table
   if (Stage == 0) begin : g_rom_a
     hif_twiddle_rom_a u_rom (
       .size256 (in_tag[1]),
-      .index   (index),
+      .index   (position),
       .w_re    (rom_re),
       .w_im    (rom_im)
     );
   end else if (Stage == 1) begin : g_rom_b
     hif_twiddle_rom_b u_rom (
-      .index (index[5:0]),
+      .index (position[5:0]),
       .w_re  (rom_re),
       .w_im  (rom_im)
     );
   end else begin : g_rom_c
     hif_twiddle_rom_c u_rom (
-      .index (index[3:0]),
+      .index (position[3:0]),
       .w_re  (rom_re),
       .w_im  (rom_im)
     );
@@ -98,18 +94,22 @@ module hif_lane_twiddle #(
       pipe_tag   <= '{default: '0};
     end else begin
       count       <= index + 8'd1;
-      pipe_first  <= {pipe_first[1:0], in_first};
+      pipe_first  <= {pipe_first[2:0], in_first};
       pipe_tag[0] <= in_tag;
       pipe_tag[1] <= pipe_tag[0];
       pipe_tag[2] <= pipe_tag[1];
+      pipe_tag[3] <= pipe_tag[2];
     end
   end
 
+  // operand copies, one for each half of the multiplier
   always_ff @(posedge gated_clk) begin
-    factor_re <= digits_re;
-    factor_im <= digits_im;
-    held_re   <= in_re;
-    held_im   <= in_im;
+    for (int copy = 0; copy < 2; copy++) begin
+      factor_re[copy] <= in_first ? {4'b0001, 28'd0} : digits_re;
+      factor_im[copy] <= in_first ? 32'd0 : digits_im;
+      held_re[copy]   <= in_re;
+      held_im[copy]   <= in_im;
+    end
   end
 
   hif_lane_cmul #(
@@ -125,7 +125,7 @@ module hif_lane_twiddle #(
     .p_im (out_im)
   );
 
-  assign out_first = pipe_first[2];
-  assign out_tag   = pipe_tag[2];
+  assign out_first = pipe_first[3];
+  assign out_tag   = pipe_tag[3];
 
 endmodule

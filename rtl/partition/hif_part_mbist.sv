@@ -37,6 +37,7 @@ module hif_part_mbist (
   logic       background;
   logic [2:0] tail;
   logic [7:0] count;
+  logic       count_top;
   logic       down;
   logic       paired;
   logic       op_write;
@@ -96,9 +97,10 @@ module hif_part_mbist (
     bist_data <= background ^ op_value;
   end
 
-  // sequence, addresses over the largest macro
+  // Sequence, addresses over the largest macro. The flag of the last
+  // address is kept beside the count.
   assign step        = !paired || second_op;
-  assign element_end = step && count == 8'd255;
+  assign element_end = step && count_top;
 
   always_ff @(posedge clk_mbist) begin
     if (!rst_n) begin
@@ -111,6 +113,7 @@ module hif_part_mbist (
       second_op   <= 1'b0;
       background  <= 1'b0;
       count       <= '0;
+      count_top   <= 1'b0;
       tail        <= '0;
     end else if (start) begin
       busy        <= 1'b1;
@@ -122,23 +125,27 @@ module hif_part_mbist (
       second_op   <= 1'b0;
       background  <= 1'b0;
       count       <= '0;
+      count_top   <= 1'b0;
       tail        <= '0;
     end else if (running) begin
       second_op <= paired && !second_op;
       if (element_end) begin
         if (element != READ_ZERO) begin
-          element <= element + 3'd1;
-          count   <= '0;
+          element   <= element + 3'd1;
+          count     <= '0;
+          count_top <= 1'b0;
         end else if (!background) begin
           element    <= WRITE_ZERO;
           background <= 1'b1;
           count      <= '0;
+          count_top  <= 1'b0;
         end else begin
           running <= 1'b0;
           tail    <= 3'd4;
         end
       end else if (step) begin
-        count <= count + 8'd1;
+        count     <= count + 8'd1;
+        count_top <= count == 8'd254;
       end
     end else if (busy) begin
       // wait out the compare latency of the last reads

@@ -64,6 +64,9 @@ module hif_tm_port (
   logic [1:0][31:0]      sample;
   logic [1:0]            word_clk;
   logic [1:0][4:0]       remaining;
+  logic [1:0]            loaded;
+  logic [1:0]            sample_pass1;
+  logic [1:0]            sample_pass3;
   logic [1:0][3:0]       index;
   logic [1:0][7:0]       position;
   logic [1:0][7:0]       position_next;
@@ -80,6 +83,7 @@ module hif_tm_port (
   logic [1:0]            mag_valid;
   logic [1:0][27:0]      mag;
   logic [1:0][27:0]      peak;
+  logic                  peak_upper;
 
   assign pass4_start = pass_start && pass_num == 2'd3;
 
@@ -121,15 +125,19 @@ module hif_tm_port (
   // settings held for the pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pass1   <= 1'b0;
-      pass3   <= 1'b0;
-      pass4   <= 1'b0;
-      size128 <= 1'b0;
+      pass1        <= 1'b0;
+      pass3        <= 1'b0;
+      pass4        <= 1'b0;
+      size128      <= 1'b0;
+      sample_pass1 <= '0;
+      sample_pass3 <= '0;
     end else if (pass_start) begin
-      pass1   <= pass_num == 2'd0;
-      pass3   <= pass_num == 2'd2;
-      pass4   <= pass_num == 2'd3;
-      size128 <= pass_num[1];
+      pass1        <= pass_num == 2'd0;
+      pass3        <= pass_num == 2'd2;
+      pass4        <= pass_num == 2'd3;
+      size128      <= pass_num[1];
+      sample_pass1 <= {2{pass_num == 2'd0}};
+      sample_pass3 <= {2{pass_num == 2'd2}};
     end
   end
 
@@ -147,7 +155,7 @@ module hif_tm_port (
     logic [255:0] word;
 
     assign word_here[lane]  = rd_valid && rd_lane == {partition_id, 1'(lane)} && !pass3;
-    assign take_real[lane]  = pass3 ? rd_valid : remaining[lane] != 5'd0;
+    assign take_real[lane]  = pass3 ? rd_valid : loaded[lane];
     assign take_flush[lane] = flush_request && !lane_done[lane] && !take_real[lane] &&
                               !word_here[lane];
 
@@ -163,25 +171,29 @@ module hif_tm_port (
     end
 
     always_comb begin
-      if (pass3) begin
+      if (sample_pass3[lane]) begin
         sample[lane] = rd_data[32*{partition_id, 1'(lane)} +: 32];
-      end else if (pass1) begin
+      end else if (sample_pass1[lane]) begin
         sample[lane] = {16'd0, 2'b00, word[16*index[lane] +: 14]};
       end else begin
         sample[lane] = word[32*index[lane][2:0] +: 32];
       end
     end
 
-    // a pass ends with every word consumed, so the count needs no clear at its start
+    // A pass ends with every word consumed, so the count needs no clear at
+    // its start. The loaded flag mirrors a nonzero count.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         remaining[lane] <= '0;
+        loaded[lane]    <= 1'b0;
         index[lane]     <= '0;
       end else if (word_here[lane]) begin
         remaining[lane] <= pass1 ? 5'd16 : 5'd8;
+        loaded[lane]    <= 1'b1;
         index[lane]     <= '0;
-      end else if (remaining[lane] != 5'd0) begin
+      end else if (loaded[lane]) begin
         remaining[lane] <= remaining[lane] - 5'd1;
+        loaded[lane]    <= remaining[lane] != 5'd1;
         index[lane]     <= index[lane] + 4'd1;
       end
     end
@@ -207,10 +219,13 @@ module hif_tm_port (
         in_flush[lane] <= take_flush[lane];
         in_first[lane] <= (take_real[lane] || take_flush[lane]) && position[lane] == 8'd0;
       end
-      if (take_real[lane]) begin
-        in_re[lane] <= sample[lane][15:0];
-        in_im[lane] <= sample[lane][31:16];
-      end
+    end
+
+    // The sample registers load in every cycle. The lane reads them only
+    // with in_valid and ignores them in a flush.
+    always_ff @(posedge clk) begin
+      in_re[lane] <= sample[lane][15:0];
+      in_im[lane] <= sample[lane][31:16];
     end
 
     // flush ends once the lane has held no real sample for a while
@@ -242,20 +257,22 @@ module hif_tm_port (
         sat_event[lane]   <= out_valid[lane] && out_sat[lane];
         mag_valid[lane]   <= out_valid[lane];
       end
-      if (out_valid[lane] && !pass4) begin
-        tm_wr_bin[8*lane +: 8]   <= out_bin[lane];
-        tm_wr_data[32*lane +: 32] <= {out_im[lane], out_re[lane]};
-      end
-      if (out_valid[lane]) begin
-        mag[lane] <= out_mag[lane];
-      end
+    end
+
+    // Bin and data follow the lane and are qualified by tm_wr_valid. A
+    // magnitude that is not valid is held as zero, which never raises the
+    // peak.
+    always_ff @(posedge clk) begin
+      tm_wr_bin[8*lane +: 8]    <= out_bin[lane];
+      tm_wr_data[32*lane +: 32] <= {out_im[lane], out_re[lane]};
+      mag[lane]                 <= out_valid[lane] ? out_mag[lane] : '0;
     end
 
     // peak of the pass
     always_ff @(posedge clk) begin
       if (pass_start) begin
         peak[lane] <= '0;
-      end else if (mag_valid[lane] && mag[lane] > peak[lane]) begin
+      end else if (mag[lane] > peak[lane]) begin
         peak[lane] <= mag[lane];
       end
     end
@@ -263,9 +280,12 @@ module hif_tm_port (
     assert property (@(posedge clk) disable iff (!rst_n) word_here[lane] |-> remaining[lane] <= 5'd1);
   end
 
+  // The peaks are still for two cycles before finish, so their comparison
+  // is registered a cycle ahead.
   always_ff @(posedge clk) begin
+    peak_upper <= peak[1] > peak[0];
     if (finish) begin
-      pass_peak <= (peak[1] > peak[0]) ? peak[1] : peak[0];
+      pass_peak <= peak_upper ? peak[1] : peak[0];
     end
   end
 
