@@ -37,10 +37,12 @@ module hif_tm_bank (
   );
 
   // compare one cycle after the read
+  // The word is all zeros or all ones, so both reductions are formed from
+  // the read data alone and the background only picks one of them.
   always_ff @(posedge clk) begin
     check_pending <= bist_active && bist_ce && !bist_we && bist_check;
     check_data    <= bist_data;
-    bist_error    <= check_pending && (rdata != {256{check_data}});
+    bist_error    <= check_pending && (check_data ? !(&rdata) : (|rdata));
   end
 
 endmodule

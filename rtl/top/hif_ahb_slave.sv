@@ -7,7 +7,9 @@ module hif_ahb_slave (
 
   input  logic        hsel,
   input  logic [11:0] haddr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  htrans,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]  hsize,
   input  logic        hwrite,
   input  logic        hready,

@@ -37,6 +37,8 @@ module hif_mbist #(
   logic                  run_clk;
   logic                  run_enable;
   logic                  begin_run;
+  logic                  starting;
+  logic                  running;
 
   logic                  marching;
   logic [2:0]            element;
@@ -55,8 +57,10 @@ module hif_mbist #(
   logic [2:0]            next_element;
   logic                  next_descending;
 
-  assign begin_run  = start && !busy;
-  assign run_enable = !rst_n || begin_run || busy;
+  // A start is taken into a flop first and acted on in the next cycle.
+  assign begin_run  = start && !running && !starting;
+  assign run_enable = !rst_n || begin_run || starting || running;
+  assign busy       = starting || running;
 
   hif_clock_gate u_gate_run (
     .clk         (clk),
@@ -76,7 +80,15 @@ module hif_mbist #(
 
   always_ff @(posedge run_clk) begin
     if (!rst_n) begin
-      busy             <= 1'b0;
+      starting <= 1'b0;
+    end else begin
+      starting <= begin_run;
+    end
+  end
+
+  always_ff @(posedge run_clk) begin
+    if (!rst_n) begin
+      running          <= 1'b0;
       done             <= 1'b0;
       part_fail        <= '0;
       tm_fail          <= 1'b0;
@@ -95,9 +107,8 @@ module hif_mbist #(
       bist_addr        <= '0;
       bist_data        <= 1'b0;
       bist_check       <= 1'b0;
-    end else if (begin_run) begin
-      busy          <= 1'b1;
-      done          <= 1'b0;
+    end else if (starting) begin
+      running       <= 1'b1;
       part_fail     <= '0;
       tm_fail       <= 1'b0;
       marching      <= 1'b1;
@@ -156,8 +167,13 @@ module hif_mbist #(
       end
 
       if (!marching && tail == ERROR_WAIT && &part_finished) begin
-        busy <= 1'b0;
-        done <= 1'b1;
+        running <= 1'b0;
+        done    <= 1'b1;
+      end
+
+      // a new start clears done at once, the run begins a cycle later
+      if (begin_run) begin
+        done <= 1'b0;
       end
     end
   end

@@ -88,6 +88,9 @@ module hif_regfile (
   logic         write_ctrl;
   logic         abort_acts;
   logic [31:0]  read_value;
+  logic [31:0]  register_value [23];
+  logic [22:0]  read_hit;
+  logic         read_pending;
   logic [31:0]  status_word;
   logic         waiting_coef;
 
@@ -129,7 +132,7 @@ module hif_regfile (
   assign abort_acts = write_ctrl && reg_wdata[1] && (run || busy || stopping);
 
   // bus response
-  assign control_enable = reg_req || reg_ack || waiting_coef || abort || mbist_req || coef_ack;
+  assign control_enable = reg_req || reg_ack || read_pending || waiting_coef || abort || mbist_req || coef_ack;
 
   hif_clock_gate u_gate_control (
     .clk         (clk),
@@ -142,19 +145,23 @@ module hif_regfile (
     if (reset) begin
       reg_ack      <= 1'b0;
       reg_error    <= 1'b0;
+      read_pending <= 1'b0;
       waiting_coef <= 1'b0;
       coef_req     <= 1'b0;
       abort        <= 1'b0;
       mbist_req    <= 1'b0;
     end else begin
-      reg_ack   <= 1'b0;
-      reg_error <= 1'b0;
-      abort     <= abort_acts;
-      mbist_req <= write_ctrl && reg_wdata[2];
+      reg_ack      <= read_pending;
+      reg_error    <= 1'b0;
+      read_pending <= 1'b0;
+      abort        <= abort_acts;
+      mbist_req    <= write_ctrl && reg_wdata[2];
       if (reg_req) begin
         if (write_ok && coef_space && coef_second) begin
           waiting_coef <= 1'b1;
           coef_req     <= 1'b1;
+        end else if (!reg_write && !access_error) begin
+          read_pending <= 1'b1;
         end else begin
           reg_ack   <= 1'b1;
           reg_error <= access_error;
@@ -168,9 +175,16 @@ module hif_regfile (
     end
   end
 
+  // A read is answered a cycle after the request, from a registered
+  // decode of the held address.
   always_ff @(posedge clk_control) begin
     if (reg_req) begin
-      reg_rdata <= (!reg_write && !access_error) ? read_value : 32'd0;
+      reg_rdata <= '0;
+      for (int r = 0; r < 23; r++) begin
+        read_hit[r] <= reg_addr == 10'(r);
+      end
+    end else if (read_pending) begin
+      reg_rdata <= read_value;
     end
   end
 
@@ -381,33 +395,37 @@ module hif_regfile (
   assign status_word = {20'd0, wait_sof, mbist_bank_fail, mbist_part_fail, mbist_fail, mbist_done,
                         mbist_active, aborting, stopping, busy};
 
+  assign register_value[CTRL[4:0]]            = {31'd0, run};
+  assign register_value[STATUS[4:0]]          = status_word;
+  assign register_value[FRAMES[4:0]]          = {24'd0, cfg_frames};
+  assign register_value[CARRIER[4:0]]         = {16'd0, cfg_cy, cfg_cx};
+  assign register_value[SHIFTS[4:0]]          = {3'd0, cfg_shifts[19:15], 3'd0, cfg_shifts[14:10], 3'd0, cfg_shifts[9:5],
+                                                 3'd0, cfg_shifts[4:0]};
+  assign register_value[OUT_EXP[4:0]]         = {26'd0, cfg_out_exp};
+  assign register_value[IRQ_ENABLE[4:0]]      = {29'd0, irq_enable};
+  assign register_value[IRQ_STATUS[4:0]]      = {29'd0, irq_status};
+  assign register_value[FRAME_COUNT[4:0]]     = frame_count;
+  assign register_value[SUM_COUNT[4:0]]       = sum_count;
+  assign register_value[ABORT_COUNT[4:0]]     = abort_count;
+  assign register_value[SOF_ERROR_COUNT[4:0]] = sof_error_count;
+  assign register_value[DROP_COUNT[4:0]]      = drop_count;
+  assign register_value[FORMAT_COUNT[4:0]]    = format_count;
+  assign register_value[SAT_COUNT[4:0]]       = sat_count;
+  assign register_value[ACC_SAT_COUNT[4:0]]   = acc_sat_count;
+  assign register_value[EXPONENTS[4:0]]       = exponents;
+  assign register_value[NEXT_SHIFTS[4:0]]     = {3'd0, next_shifts[19:15], 3'd0, next_shifts[14:10], 3'd0, next_shifts[9:5],
+                                                 3'd0, next_shifts[4:0]};
+  assign register_value[PEAK1[4:0]]           = {4'd0, peaks[27:0]};
+  assign register_value[PEAK2[4:0]]           = {4'd0, peaks[55:28]};
+  assign register_value[PEAK3[4:0]]           = {4'd0, peaks[83:56]};
+  assign register_value[PEAK4[4:0]]           = {4'd0, peaks[111:84]};
+  assign register_value[FRAME_CYCLES[4:0]]    = frame_cycles;
+
   always_comb begin
-    unique case (reg_addr)
-      CTRL:            read_value = {31'd0, run};
-      STATUS:          read_value = status_word;
-      FRAMES:          read_value = {24'd0, cfg_frames};
-      CARRIER:         read_value = {16'd0, cfg_cy, cfg_cx};
-      SHIFTS:          read_value = {3'd0, cfg_shifts[19:15], 3'd0, cfg_shifts[14:10], 3'd0, cfg_shifts[9:5], 3'd0, cfg_shifts[4:0]};
-      OUT_EXP:         read_value = {26'd0, cfg_out_exp};
-      IRQ_ENABLE:      read_value = {29'd0, irq_enable};
-      IRQ_STATUS:      read_value = {29'd0, irq_status};
-      FRAME_COUNT:     read_value = frame_count;
-      SUM_COUNT:       read_value = sum_count;
-      ABORT_COUNT:     read_value = abort_count;
-      SOF_ERROR_COUNT: read_value = sof_error_count;
-      DROP_COUNT:      read_value = drop_count;
-      FORMAT_COUNT:    read_value = format_count;
-      SAT_COUNT:       read_value = sat_count;
-      ACC_SAT_COUNT:   read_value = acc_sat_count;
-      EXPONENTS:       read_value = exponents;
-      NEXT_SHIFTS:     read_value = {3'd0, next_shifts[19:15], 3'd0, next_shifts[14:10], 3'd0, next_shifts[9:5], 3'd0, next_shifts[4:0]};
-      PEAK1:           read_value = {4'd0, peaks[27:0]};
-      PEAK2:           read_value = {4'd0, peaks[55:28]};
-      PEAK3:           read_value = {4'd0, peaks[83:56]};
-      PEAK4:           read_value = {4'd0, peaks[111:84]};
-      FRAME_CYCLES:    read_value = frame_cycles;
-      default:         read_value = 32'd0;
-    endcase
+    read_value = '0;
+    for (int r = 0; r < 23; r++) begin
+      read_value = read_value | (register_value[r] & {32{read_hit[r]}});
+    end
   end
 
 endmodule

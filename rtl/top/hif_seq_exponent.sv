@@ -14,10 +14,15 @@ module hif_seq_exponent (
   output logic [6:0]   e_next
 );
 
+  // The peaks are held for the whole computation, so every step takes one
+  // cycle of its own.
+  localparam int STEPS = 7;
+
   logic        reset;
-  logic [2:0]  stage;
+  logic [STEPS-1:0] stage;
+  logic [1:0]  pair_greater;
   logic [27:0] pair [2];
-  logic [27:0] peak_max;
+  logic        peak_greater;
   logic [4:0]  length;
   logic [4:0]  length_q;
   logic        nonzero;
@@ -28,13 +33,18 @@ module hif_seq_exponent (
   logic [3:0]  growth_q;
   logic signed [8:0] need_sum;
   logic signed [8:0] candidate;
+  logic signed [8:0] candidate_q;
   logic signed [8:0] previous;
   logic signed [8:0] raised;
   logic signed [8:0] ceiling;
   logic        clk_control;
+  logic        clk_compare;
   logic        clk_pair;
+  logic        clk_pair_compare;
   logic        clk_peak;
   logic        clk_length;
+  logic        clk_candidate;
+  logic        clk_raised;
   logic        clk_result;
 
   assign reset = !rst_n;
@@ -51,40 +61,61 @@ module hif_seq_exponent (
       stage <= '0;
       done  <= 1'b0;
     end else begin
-      stage <= {stage[1:0], start};
-      done  <= stage[2];
+      stage <= {stage[STEPS-2:0], start};
+      done  <= stage[STEPS-1];
     end
   end
 
-  // maximum over the partitions
-  hif_clock_gate u_gate_pair (
+  // maximum over the partitions, each comparison and selection a step
+  hif_clock_gate u_gate_compare (
     .clk         (clk),
     .enable      (start || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_compare)
+  );
+
+  always_ff @(posedge clk_compare) begin
+    pair_greater[0] <= peaks[27:0] > peaks[55:28];
+    pair_greater[1] <= peaks[83:56] > peaks[111:84];
+    c_prev_q        <= c_prev;
+    c_this_q        <= c_this;
+    e_prev_q        <= e_prev;
+    clipped_q       <= clipped;
+    growth_q        <= growth;
+  end
+
+  hif_clock_gate u_gate_pair (
+    .clk         (clk),
+    .enable      (stage[0] || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_pair)
   );
 
   always_ff @(posedge clk_pair) begin
-    pair[0]  <= (peaks[27:0] > peaks[55:28]) ? peaks[27:0] : peaks[55:28];
-    pair[1]  <= (peaks[83:56] > peaks[111:84]) ? peaks[83:56] : peaks[111:84];
-    c_prev_q  <= c_prev;
-    c_this_q  <= c_this;
-    e_prev_q  <= e_prev;
-    clipped_q <= clipped;
-    growth_q  <= growth;
+    pair[0] <= pair_greater[0] ? peaks[27:0] : peaks[55:28];
+    pair[1] <= pair_greater[1] ? peaks[83:56] : peaks[111:84];
   end
 
-  assign peak_max = (pair[0] > pair[1]) ? pair[0] : pair[1];
+  hif_clock_gate u_gate_pair_compare (
+    .clk         (clk),
+    .enable      (stage[1] || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pair_compare)
+  );
+
+  always_ff @(posedge clk_pair_compare) begin
+    peak_greater <= pair[0] > pair[1];
+  end
 
   hif_clock_gate u_gate_peak (
     .clk         (clk),
-    .enable      (stage[0] || reset),
+    .enable      (stage[2] || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_peak)
   );
 
   always_ff @(posedge clk_peak) begin
-    peak <= peak_max;
+    peak <= peak_greater ? pair[0] : pair[1];
   end
 
   // bit length of the peak
@@ -99,7 +130,7 @@ module hif_seq_exponent (
 
   hif_clock_gate u_gate_length (
     .clk         (clk),
-    .enable      (stage[1] || reset),
+    .enable      (stage[3] || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_length)
   );
@@ -126,11 +157,31 @@ module hif_seq_exponent (
     end
   end
 
-  assign raised = (candidate > previous) ? candidate : previous;
+  hif_clock_gate u_gate_candidate (
+    .clk         (clk),
+    .enable      (stage[4] || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_candidate)
+  );
+
+  always_ff @(posedge clk_candidate) begin
+    candidate_q <= candidate;
+  end
+
+  hif_clock_gate u_gate_raised (
+    .clk         (clk),
+    .enable      (stage[5] || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_raised)
+  );
+
+  always_ff @(posedge clk_raised) begin
+    raised <= (candidate_q > previous) ? candidate_q : previous;
+  end
 
   hif_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (stage[2] || reset),
+    .enable      (stage[6] || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_result)
   );

@@ -130,12 +130,21 @@ module hif_sequencer (
   logic [5:0]   frame_out_exp;
   logic [4:0]   frame_shift [4];
   logic [6:0]   frame_exp [4];
+  logic [4:0]   exp_step;
+  logic signed [8:0] frame_det_full;
+  logic [7:0]   frame_det_shift;
   logic [6:0]   exponent_q [4];
   logic         frame_loaded;
   logic         abandon;
   logic         abandon_request;
   logic         tm_released;
   logic [1:0]   pass_index;
+  logic [1:0]   pass_next;
+  logic [1:0]   read_pass;
+  logic [1:0]   setting_pass;
+  logic [3:0]   exponent_select;
+  logic [3:0]   result_select;
+  logic [19:0]  start_shifts;
   logic [4:0]   group;
   logic [7:0]   position;
   logic [3:0]   wait_count;
@@ -166,6 +175,7 @@ module hif_sequencer (
   logic [27:0]  exponent_peak;
   logic [6:0]   exponent_next;
   logic [6:0]   c_prev;
+  logic [6:0]   c_this;
   logic [6:0]   e_prev;
   logic [6:0]   next_exp [4];
   logic [27:0]  frame_peak [4];
@@ -174,7 +184,6 @@ module hif_sequencer (
   logic         clip_earlier;
 
   // detection shift
-  logic signed [8:0] det_full;
   logic [7:0]   det_shift;
 
   // partition enable, table writes, mbist, drain
@@ -189,9 +198,13 @@ module hif_sequencer (
   // counts
   logic [3:0]   sat_pop;
   logic [3:0]   acc_pop;
-  logic [31:0]  sat_work;
-  logic [31:0]  acc_work;
-  logic [31:0]  cycle_count;
+  logic [7:0]   sat_part [4];
+  logic [2:0]   sat_carry;
+  logic [7:0]   acc_part [4];
+  logic [2:0]   acc_carry;
+  logic [7:0]   cycle_part [4];
+  logic [3:0]   cycle_ones;
+  logic [3:0]   cycle_carry;
   logic         cycle_seen;
   logic         clk_events;
   logic         clk_results;
@@ -287,7 +300,14 @@ module hif_sequencer (
   // A drop hits the frame still waiting for pass 1, or else the one in it.
   assign abandon_request = abort || (frame_drop && !next_valid);
 
-  assign move = (state == IDLE) && next_valid && (raw_groups != 6'd0) && warm && !frame_drop && !abort;
+  // No move in the cycle after a commit, while start_shifts takes up the
+  // new shifts.
+  assign move = (state == IDLE) && next_valid && (raw_groups != 6'd0) && warm && !frame_done && !frame_drop && !abort;
+
+  // shifts of the next frame's first pass
+  always_ff @(posedge clk_control) begin
+    start_shifts <= next_first ? sum_shifts : next_shifts;
+  end
 
   // frame settings
   hif_clock_gate u_gate_frame (
@@ -304,22 +324,26 @@ module hif_sequencer (
     frame_cy      <= sum_cy;
     frame_out_exp <= sum_out_exp;
     for (int k = 0; k < 4; k++) begin
-      frame_shift[k] <= next_first ? sum_shifts[5*k +: 5] : next_shifts[5*k +: 5];
+      frame_shift[k] <= start_shifts[5*k +: 5];
     end
   end
 
+  // cumulative exponents, one addition a cycle, then the detection shift
+  // limited to -32..32; all of them settle long before pass 2
   hif_clock_gate u_gate_frame_exp (
     .clk         (clk),
-    .enable      (frame_loaded || reset),
+    .enable      (frame_loaded || (|exp_step) || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_frame_exp)
   );
 
   always_ff @(posedge clk_frame_exp) begin
     frame_exp[0] <= {2'b00, frame_shift[0]};
-    frame_exp[1] <= 7'(frame_shift[0]) + 7'(frame_shift[1]);
-    frame_exp[2] <= 7'(frame_shift[0]) + 7'(frame_shift[1]) + 7'(frame_shift[2]);
-    frame_exp[3] <= 7'(frame_shift[0]) + 7'(frame_shift[1]) + 7'(frame_shift[2]) + 7'(frame_shift[3]);
+    for (int k = 1; k < 4; k++) begin
+      frame_exp[k] <= frame_exp[k-1] + 7'(frame_shift[k]);
+    end
+    frame_det_full  <= 9'(signed'({2'b00, frame_exp[3]})) - 9'(signed'({3'b000, frame_out_exp}));
+    frame_det_shift <= det_shift;
   end
 
   // read schedule
@@ -328,7 +352,7 @@ module hif_sequencer (
     schedule_bank = group[3:0];
     schedule_addr = '0;
     schedule_lane = '0;
-    unique case (pass_index)
+    unique case (read_pass)
       2'd0: begin
         schedule_read = !position[0];
         schedule_bank = position[7:4];
@@ -350,10 +374,10 @@ module hif_sequencer (
     endcase
   end
 
-  assign group_ready = (pass_index != 2'd0) || (position != 8'd0) || ({1'b0, group} < raw_groups);
-  assign group_end   = pass_index[1] ? (position[6:0] == 7'd127) : (position == 8'd255);
-  assign last_group  = (pass_index == 2'd0) ? (group == 5'd31) : (group[3:0] == 4'd15);
-  assign last_read   = last_group && ((pass_index == 2'd0) ? (position == 8'd254) : group_end);
+  assign group_ready = (read_pass != 2'd0) || (position != 8'd0) || ({1'b0, group} < raw_groups);
+  assign group_end   = read_pass[1] ? (position[6:0] == 7'd127) : (position == 8'd255);
+  assign last_group  = (read_pass == 2'd0) ? (group == 5'd31) : (group[3:0] == 4'd15);
+  assign last_read   = last_group && ((read_pass == 2'd0) ? (position == 8'd254) : group_end);
   assign issue       = (state == READ) && group_ready && !abandon;
 
   always_ff @(posedge clk_control) begin
@@ -368,19 +392,16 @@ module hif_sequencer (
     rd_bank <= schedule_bank;
     rd_addr <= schedule_addr;
     rd_lane <= schedule_lane;
-    rd_all  <= pass_index == 2'd2;
+    rd_all  <= read_pass == 2'd2;
   end
 
-  // detection shift, limited to -32..32
-  assign det_full = 9'(signed'({2'b00, frame_exp[3]})) - 9'(signed'({3'b000, frame_out_exp}));
-
   always_comb begin
-    if (det_full > 9'sd16) begin
+    if (frame_det_full > 9'sd16) begin
       det_shift = 8'sd32;
-    end else if (det_full < -9'sd16) begin
+    end else if (frame_det_full < -9'sd16) begin
       det_shift = -8'sd32;
     end else begin
-      det_shift = {det_full[6:0], 1'b0};
+      det_shift = {frame_det_full[6:0], 1'b0};
     end
   end
 
@@ -393,9 +414,9 @@ module hif_sequencer (
       state          <= IDLE;
       frame_valid    <= 1'b0;
       frame_loaded   <= 1'b0;
+      exp_step       <= '0;
       abandon        <= 1'b0;
       tm_released    <= 1'b0;
-      pass_index     <= '0;
       group          <= '0;
       position       <= '0;
       wait_count     <= '0;
@@ -409,6 +430,7 @@ module hif_sequencer (
       exponent_start <= 1'b0;
       frame_done     <= 1'b0;
       frame_loaded   <= move;
+      exp_step       <= {exp_step[3:0], frame_loaded};
       if (abandon_request && frame_valid) begin
         abandon <= 1'b1;
       end
@@ -418,7 +440,6 @@ module hif_sequencer (
             state       <= START;
             frame_valid <= 1'b1;
             tm_released <= 1'b0;
-            pass_index  <= 2'd0;
             pass_start  <= 1'b1;
             wait_count  <= '0;
           end
@@ -489,7 +510,6 @@ module hif_sequencer (
               state <= COMMIT;
             end else begin
               state      <= WAIT;
-              pass_index <= pass_index + 2'd1;
             end
           end
         end
@@ -503,6 +523,37 @@ module hif_sequencer (
     end
   end
 
+  // pass number
+  // The read schedule, the pass settings, the exponent rule and the write
+  // path each take their own copy, all loaded alike, the exponent rule's
+  // one-hot.
+  always_comb begin
+    pass_next = pass_index;
+    if (move) begin
+      pass_next = 2'd0;
+    end else if ((state == COLLECT) && exponent_done && (pass_index != 2'd3)) begin
+      pass_next = pass_index + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_control) begin
+    if (reset) begin
+      pass_index      <= '0;
+      read_pass       <= '0;
+      setting_pass    <= '0;
+      exponent_select <= 4'b0001;
+      result_select   <= 4'b0001;
+      tm_pass         <= '0;
+    end else begin
+      pass_index      <= pass_next;
+      read_pass       <= pass_next;
+      setting_pass    <= pass_next;
+      exponent_select <= 4'b0001 << pass_next;
+      result_select   <= 4'b0001 << pass_next;
+      tm_pass         <= pass_next;
+    end
+  end
+
   // pass settings
   hif_clock_gate u_gate_pass (
     .clk         (clk),
@@ -511,15 +562,21 @@ module hif_sequencer (
     .gated_clk   (clk_pass)
   );
 
+  // the gate opens in WAIT or on a move, which is only taken in IDLE
   always_ff @(posedge clk_pass) begin
-    pass_num       <= move ? 2'd0 : pass_index;
-    pass_shift     <= move ? (next_first ? sum_shifts[4:0] : next_shifts[4:0]) : frame_shift[pass_index];
-    pass_det_shift <= det_shift;
-    pass_first     <= move ? next_first : frame_first;
+    if (state == WAIT) begin
+      pass_num   <= setting_pass;
+      pass_shift <= frame_shift[setting_pass];
+      pass_first <= frame_first;
+    end else begin
+      pass_num   <= 2'd0;
+      pass_shift <= start_shifts[4:0];
+      pass_first <= next_first;
+    end
+    pass_det_shift <= frame_det_shift;
   end
 
   assign tm_active     = frame_valid;
-  assign tm_pass       = pass_index;
   assign tm_pass_start = pass_start;
   assign tm_discard    = abandon;
   assign tm_cx         = frame_cx;
@@ -564,8 +621,10 @@ module hif_sequencer (
   end
 
   // clips of the frame's passes
+  // Events are cleared in the cycle after a move, before any pass of the
+  // new frame has started.
   always_ff @(posedge clk_events) begin
-    if (move) begin
+    if (frame_loaded) begin
       clip_pass    <= 1'b0;
       clip_earlier <= 1'b0;
     end else if (exponent_done) begin
@@ -577,8 +636,18 @@ module hif_sequencer (
   end
 
   // block exponent of the next frame
-  assign c_prev = (pass_index == 2'd0) ? 7'd0 : frame_exp[pass_index - 2'd1];
-  assign e_prev = (pass_index == 2'd0) ? 7'd0 : next_exp[pass_index - 2'd1];
+  always_comb begin
+    c_prev = '0;
+    c_this = '0;
+    e_prev = '0;
+    for (int k = 0; k < 4; k++) begin
+      c_this = c_this | (frame_exp[k] & {7{exponent_select[k]}});
+    end
+    for (int k = 1; k < 4; k++) begin
+      c_prev = c_prev | (frame_exp[k-1] & {7{exponent_select[k]}});
+      e_prev = e_prev | (next_exp[k-1] & {7{exponent_select[k]}});
+    end
+  end
 
   hif_seq_exponent u_exponent (
     .clk         (clk),
@@ -587,10 +656,10 @@ module hif_sequencer (
     .start       (exponent_start),
     .peaks       (peak_vector),
     .c_prev      (c_prev),
-    .c_this      (frame_exp[pass_index]),
+    .c_this      (c_this),
     .e_prev      (e_prev),
     .clipped     (clip_earlier),
-    .growth      (pass_index[1] ? 4'd9 : 4'd10),
+    .growth      ((exponent_select[2] || exponent_select[3]) ? 4'd9 : 4'd10),
     .done        (exponent_done),
     .peak        (exponent_peak),
     .e_next      (exponent_next)
@@ -604,8 +673,12 @@ module hif_sequencer (
   );
 
   always_ff @(posedge clk_next_exp) begin
-    next_exp[pass_index]   <= exponent_next;
-    frame_peak[pass_index] <= exponent_peak;
+    for (int k = 0; k < 4; k++) begin
+      if (result_select[k]) begin
+        next_exp[k]   <= exponent_next;
+        frame_peak[k] <= exponent_peak;
+      end
+    end
   end
 
   // saturation events of the frame
@@ -630,15 +703,26 @@ module hif_sequencer (
   logic [3:0] sat_pop_q;
   logic [3:0] acc_pop_q;
 
+  // Each count is four 8-bit parts with the carries between them
+  // registered. The upper parts lag by up to three cycles, which the
+  // commit, long after the last event, never sees.
   always_ff @(posedge clk_events) begin
     sat_pop_q <= sat_pop;
     acc_pop_q <= acc_pop;
-    if (move) begin
-      sat_work <= '0;
-      acc_work <= '0;
+    if (frame_loaded) begin
+      sat_part  <= '{default: '0};
+      sat_carry <= '0;
+      acc_part  <= '{default: '0};
+      acc_carry <= '0;
     end else begin
-      sat_work <= sat_work + 32'(sat_pop_q);
-      acc_work <= acc_work + 32'(acc_pop_q);
+      {sat_carry[0], sat_part[0]} <= 9'(sat_part[0]) + 9'(sat_pop_q);
+      {acc_carry[0], acc_part[0]} <= 9'(acc_part[0]) + 9'(acc_pop_q);
+      for (int k = 1; k < 3; k++) begin
+        {sat_carry[k], sat_part[k]} <= 9'(sat_part[k]) + 9'(sat_carry[k-1]);
+        {acc_carry[k], acc_part[k]} <= 9'(acc_part[k]) + 9'(acc_carry[k-1]);
+      end
+      sat_part[3] <= sat_part[3] + 8'(sat_carry[2]);
+      acc_part[3] <= acc_part[3] + 8'(acc_carry[2]);
     end
   end
 
@@ -666,8 +750,8 @@ module hif_sequencer (
       next_shifts[9:5]   <= 5'(next_exp[1] - next_exp[0]);
       next_shifts[14:10] <= 5'(next_exp[2] - next_exp[1]);
       next_shifts[19:15] <= 5'(next_exp[3] - next_exp[2]);
-      sat_count     <= sat_work;
-      acc_sat_count <= acc_work;
+      sat_count     <= {sat_part[3], sat_part[2], sat_part[1], sat_part[0]};
+      acc_sat_count <= {acc_part[3], acc_part[2], acc_part[1], acc_part[0]};
     end
   end
 
@@ -778,9 +862,13 @@ module hif_sequencer (
   end
 
   // cycles between frame starts
+  // The count is four 8-bit parts, each with a flag, set a cycle ahead,
+  // that it is all ones. It stops at its largest value.
+  assign cycle_carry = {&cycle_ones[2:0], &cycle_ones[1:0], cycle_ones[0], 1'b1};
+
   hif_clock_gate u_gate_cycles (
     .clk         (clk),
-    .enable      ((cycle_seen && (cycle_count != '1)) || frame_start || reset),
+    .enable      ((cycle_seen && !(&cycle_ones)) || frame_start || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_cycles)
   );
@@ -788,16 +876,23 @@ module hif_sequencer (
   always_ff @(posedge clk_cycles) begin
     if (reset) begin
       cycle_seen   <= 1'b0;
-      cycle_count  <= '0;
+      cycle_part   <= '{default: '0};
+      cycle_ones   <= '0;
       frame_cycles <= '0;
     end else if (frame_start) begin
-      cycle_seen  <= 1'b1;
-      cycle_count <= 32'd1;
+      cycle_seen   <= 1'b1;
+      cycle_part   <= '{8'd1, 8'd0, 8'd0, 8'd0};
+      cycle_ones   <= '0;
       if (cycle_seen) begin
-        frame_cycles <= cycle_count;
+        frame_cycles <= {cycle_part[3], cycle_part[2], cycle_part[1], cycle_part[0]};
       end
     end else begin
-      cycle_count <= cycle_count + 32'd1;
+      for (int k = 0; k < 4; k++) begin
+        if (cycle_carry[k]) begin
+          cycle_part[k] <= cycle_part[k] + 8'd1;
+          cycle_ones[k] <= cycle_part[k] == 8'hfe;
+        end
+      end
     end
   end
 

@@ -82,6 +82,8 @@ module hif_tm (
 
   logic         control_enable;
   logic         clk_control;
+  logic         bist_seen;
+  logic         clk_bist;
 
   assign reset = !rst_n;
 
@@ -109,18 +111,20 @@ module hif_tm (
 
   // bank arbitration
   // Raw reads are never held back. A queued write waits while its bank is
-  // read, and the ingest waits for both.
+  // read, and the ingest waits for both. The conflicts are found by
+  // comparing bank numbers, all of them straight from flops.
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       read_hit[b]  = rd_valid && (rd_bank == 4'(b));
-      queue_hit[b] = queue_valid && (queue_bank == 4'(b));
-      raw_hit[b]   = raw_valid && (raw_bank == 4'(b));
+      queue_hit[b] = queue_bank == 4'(b);
+      raw_hit[b]   = raw_bank == 4'(b);
     end
   end
 
-  assign queue_grant  = queue_valid && !(|(queue_hit & read_hit));
+  assign queue_grant  = queue_valid && !(rd_valid && (queue_bank == rd_bank));
   assign queue_access = queue_grant ? queue_hit : 16'd0;
-  assign raw_grant    = raw_valid && !(|(raw_hit & (read_hit | queue_access)));
+  assign raw_grant    = raw_valid && !(rd_valid && (raw_bank == rd_bank))
+                                  && !(queue_grant && (raw_bank == queue_bank));
   assign raw_access   = raw_grant ? raw_hit : 16'd0;
   assign bank_access  = read_hit | queue_access | raw_access;
 
@@ -151,9 +155,52 @@ module hif_tm (
     end
   end
 
+  // mbist bus
+  // Each bank takes the bus through registers of its own, one cycle later
+  // than the controller drives it, so that no flop drives all sixteen.
+  hif_clock_gate u_gate_bist (
+    .clk         (clk),
+    .enable      (bist_active || bist_seen || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_bist)
+  );
+
+  always_ff @(posedge clk_bist) begin
+    if (reset) begin
+      bist_seen <= 1'b0;
+    end else begin
+      bist_seen <= bist_active;
+    end
+  end
+
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic clk_request;
     logic clk_column;
+    logic bank_bist_active;
+    logic bank_bist_ce;
+    logic bank_bist_we;
+    logic bank_bist_check;
+    logic bank_bist_data;
+    logic [7:0] bank_bist_addr;
+
+    always_ff @(posedge clk_bist) begin
+      if (reset) begin
+        bank_bist_active <= 1'b0;
+        bank_bist_ce     <= 1'b0;
+        bank_bist_we     <= 1'b0;
+        bank_bist_check  <= 1'b0;
+      end else begin
+        bank_bist_active <= bist_active;
+        bank_bist_ce     <= bist_ce;
+        bank_bist_we     <= bist_we;
+        bank_bist_check  <= bist_check;
+      end
+    end
+
+    always_ff @(posedge clk_bist) begin
+      bank_bist_data <= bist_data;
+      bank_bist_addr <= bist_addr;
+    end
 
     hif_clock_gate u_gate_request (
       .clk         (clk),
@@ -190,12 +237,12 @@ module hif_tm (
       .addr        (bank_addr[b]),
       .wdata       (bank_raw[b] ? raw_word : queue_word),
       .rdata       (bank_rdata[b]),
-      .bist_active (bist_active),
-      .bist_ce     (bist_ce),
-      .bist_we     (bist_we),
-      .bist_addr   (bist_addr),
-      .bist_data   (bist_data),
-      .bist_check  (bist_check),
+      .bist_active (bank_bist_active),
+      .bist_ce     (bank_bist_ce),
+      .bist_we     (bank_bist_we),
+      .bist_addr   (bank_bist_addr),
+      .bist_data   (bank_bist_data),
+      .bist_check  (bank_bist_check),
       .bist_error  (bist_error[b])
     );
 

@@ -20,6 +20,8 @@ module hif_tm_write (
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam int ENTRY_WIDTH = 268;
+  localparam int SLICES = 9;
 
   logic         reset;
   logic         control_enable;
@@ -33,6 +35,7 @@ module hif_tm_write (
   logic [7:0]   lane_bin [8];
   logic [31:0]  lane_data [8];
   logic [7:0]   line_busy;
+  logic [1:0]   pass_q;
 
   logic         word_any;
   logic         word_all;
@@ -52,13 +55,14 @@ module hif_tm_write (
   logic [255:0] assembly_data;
   logic         clk_assembly;
 
-  logic [3:0]   entry_bank [QUEUE_DEPTH];
-  logic [7:0]   entry_addr [QUEUE_DEPTH];
-  logic [255:0] entry_data [QUEUE_DEPTH];
-  logic [1:0]   write_pointer;
-  logic [1:0]   read_pointer;
+  logic [ENTRY_WIDTH-1:0] entry [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] entry_head;
+  logic [QUEUE_DEPTH-1:0] write_select;
+  logic [QUEUE_DEPTH-1:0] read_select [SLICES];
   logic [2:0]   queue_count;
   logic         queue_push;
+  logic         head_load;
+  logic         clk_head;
 
   assign reset = !rst_n;
 
@@ -105,6 +109,13 @@ module hif_tm_write (
     end
   end
 
+  // pass number
+  // The pass is stable long before its first write, so the write path
+  // works from registered copies of it. Each lane has its own tap select.
+  always_ff @(posedge clk_control) begin
+    pass_q <= pass_num;
+  end
+
   // lane deskew
   // Lane i is delayed by 14-2i cycles in pass 1 and 7-i in pass 2, so the
   // line of lane i is 14-2i stages long and pass 2 taps it halfway.
@@ -113,7 +124,13 @@ module hif_tm_write (
     localparam int TAP2 = 7 - i;
 
     if (LENGTH == 0) begin : g_direct
-      assign lane_valid[i] = port_valid[i] && (pass_num != 2'd3);
+      logic written;
+
+      always_ff @(posedge clk_control) begin
+        written <= pass_num != 2'd3;
+      end
+
+      assign lane_valid[i] = port_valid[i] && written;
       assign lane_bin[i]   = port_bin[i];
       assign lane_data[i]  = port_data[i];
       assign line_busy[i]  = 1'b0;
@@ -149,30 +166,19 @@ module hif_tm_write (
 
       assign line_busy[i] = |line_valid;
 
-      always_comb begin
-        unique case (pass_num)
-          2'd0: begin
-            lane_valid[i] = line_valid[LENGTH-1];
-            lane_bin[i]   = line_bin[LENGTH-1];
-            lane_data[i]  = line_data[LENGTH-1];
-          end
-          2'd1: begin
-            lane_valid[i] = line_valid[TAP2-1];
-            lane_bin[i]   = line_bin[TAP2-1];
-            lane_data[i]  = line_data[TAP2-1];
-          end
-          2'd2: begin
-            lane_valid[i] = port_valid[i];
-            lane_bin[i]   = port_bin[i];
-            lane_data[i]  = port_data[i];
-          end
-          default: begin
-            lane_valid[i] = 1'b0;
-            lane_bin[i]   = port_bin[i];
-            lane_data[i]  = port_data[i];
-          end
-        endcase
+      // tap of passes 1, 2 and 3, none in pass 4
+      logic [2:0] tap;
+
+      always_ff @(posedge clk_control) begin
+        tap <= {pass_num == 2'd2, pass_num == 2'd1, pass_num == 2'd0};
       end
+
+      assign lane_valid[i] = (tap[0] && line_valid[LENGTH-1]) || (tap[1] && line_valid[TAP2-1])
+                          || (tap[2] && port_valid[i]);
+      assign lane_bin[i]   = (line_bin[LENGTH-1] & {8{tap[0]}}) | (line_bin[TAP2-1] & {8{tap[1]}})
+                          | (port_bin[i] & {8{tap[2]}});
+      assign lane_data[i]  = (line_data[LENGTH-1] & {32{tap[0]}}) | (line_data[TAP2-1] & {32{tap[1]}})
+                          | (port_data[i] & {32{tap[2]}});
     end
   end
 
@@ -194,13 +200,13 @@ module hif_tm_write (
     else $error("tm write word mixes lanes or bins");
 
   // crop window and write address
-  assign carrier   = (pass_num == 2'd0) ? cx : cy;
+  assign carrier   = (pass_q == 2'd0) ? cx : cy;
   assign relative  = word_bin - carrier;
   assign in_window = relative[7] == relative[6];
-  assign word_keep = (pass_num == 2'd2) || in_window;
+  assign word_keep = (pass_q == 2'd2) || in_window;
 
   always_comb begin
-    unique case (pass_num)
+    unique case (pass_q)
       2'd0: group = output_count[12:8];
       2'd1: group = {1'b0, output_count[11:8]};
       default: group = {1'b0, output_count[10:7]};
@@ -208,7 +214,7 @@ module hif_tm_write (
   end
 
   always_comb begin
-    unique case (pass_num)
+    unique case (pass_q)
       2'd0: begin
         word_bank = relative[6:3];
         word_addr = {relative[2:0], group};
@@ -252,59 +258,90 @@ module hif_tm_write (
   end
 
   // write queue
-  assign queue_push  = assembly_valid;
-  assign queue_valid = queue_count != 3'd0;
-  assign queue_bank  = entry_bank[read_pointer];
-  assign queue_addr  = entry_addr[read_pointer];
-  assign queue_data  = entry_data[read_pointer];
+  // Words wait in a ring of entries and leave through a head register, so
+  // the bank arbitration starts from flops. The read select is kept once
+  // for every 32-bit slice of the entry to keep the fanout of each low.
+  assign queue_push = assembly_valid;
+  assign head_load  = (queue_count != 3'd0) && (!queue_valid || queue_pop);
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
     logic clk_entry;
 
     hif_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      ((queue_push && (write_pointer == k)) || reset),
+      .enable      ((queue_push && write_select[k]) || reset),
       .test_enable (test_enable),
       .gated_clk   (clk_entry)
     );
 
-    logic [3:0]   bank_q;
-    logic [7:0]   addr_q;
-    logic [255:0] data_q;
+    logic [ENTRY_WIDTH-1:0] entry_q;
 
     always_ff @(posedge clk_entry) begin
-      bank_q <= assembly_bank;
-      addr_q <= assembly_addr;
-      data_q <= assembly_data;
+      entry_q <= {assembly_bank, assembly_addr, assembly_data};
     end
 
-    assign entry_bank[k] = bank_q;
-    assign entry_addr[k] = addr_q;
-    assign entry_data[k] = data_q;
+    assign entry[k] = entry_q;
   end
+
+  hif_clock_gate u_gate_head (
+    .clk         (clk),
+    .enable      (head_load || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_head)
+  );
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = 32 * s;
+    localparam int SIZE = (ENTRY_WIDTH - LOW < 32) ? ENTRY_WIDTH - LOW : 32;
+
+    always_ff @(posedge clk_head) begin
+      if (reset) begin
+        read_select[s] <= QUEUE_DEPTH'(1);
+      end else if (head_load) begin
+        read_select[s] <= {read_select[s][QUEUE_DEPTH-2:0], read_select[s][QUEUE_DEPTH-1]};
+      end
+    end
+
+    logic [SIZE-1:0] slice_q;
+
+    always_comb begin
+      slice_q = '0;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        slice_q = slice_q | (entry[k][LOW +: SIZE] & {SIZE{read_select[s][k]}});
+      end
+    end
+
+    always_ff @(posedge clk_head) begin
+      entry_head[LOW +: SIZE] <= slice_q;
+    end
+  end
+
+  assign {queue_bank, queue_addr, queue_data} = entry_head;
 
   always_ff @(posedge clk_control) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      queue_count   <= '0;
+      write_select <= QUEUE_DEPTH'(1);
+      queue_count  <= '0;
+      queue_valid  <= 1'b0;
     end else begin
       if (queue_push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_select <= {write_select[QUEUE_DEPTH-2:0], write_select[QUEUE_DEPTH-1]};
       end
-      if (queue_pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      queue_count <= queue_count + 3'(queue_push) - 3'(head_load);
+      if (head_load) begin
+        queue_valid <= 1'b1;
+      end else if (queue_pop) begin
+        queue_valid <= 1'b0;
       end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_pop && (queue_count == 3'(QUEUE_DEPTH))))
+  assert property (@(posedge clk) disable iff (reset) !(queue_push && !head_load && (queue_count == 3'(QUEUE_DEPTH))))
     else $error("tm write queue overflow");
 
   assert property (@(posedge clk) disable iff (reset) queue_pop |-> queue_valid)
     else $error("tm write queue underflow");
 
-  assign busy = (|port_valid) || (|line_busy) || assembly_valid || queue_valid;
+  assign busy = (|port_valid) || (|line_busy) || assembly_valid || (queue_count != 3'd0) || queue_valid;
 
 endmodule

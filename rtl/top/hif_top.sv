@@ -40,6 +40,12 @@ module hif_top (
   logic         core_rst_sync_n;
   logic         hresetn_sync_n;
   logic         rst_n;
+  logic         rst_n_ingest;
+  logic         rst_n_sequencer;
+  logic         rst_n_tm;
+  logic         rst_n_image;
+  logic         rst_n_mbist;
+  logic         rst_n_port;
 
   // register bus
   logic         reg_req;
@@ -80,7 +86,6 @@ module hif_top (
   logic [31:0]  frame_cycles;
 
   // ingest
-  logic         sensor_ready_q;
   logic         frame_wanted;
   logic         frame_allow;
   logic         ingest_abort;
@@ -181,8 +186,6 @@ module hif_top (
   logic [3:0]   mbist_part_fail;
   logic         mbist_bank_fail;
 
-  logic         image_valid_q;
-
   // clocks and resets
   hif_clock_mux u_hclk_mux (
     .clk_func (hclk),
@@ -206,14 +209,17 @@ module hif_top (
   );
 
   // The registered core reset drives every synchronous reset and gate
-  // enable of the top.
+  // enable of the top. Each unit has its own copy, all loaded alike, so
+  // that none of them fans out across the whole top.
   always_ff @(posedge clk_core) begin
-    rst_n <= core_rst_sync_n;
+    rst_n           <= core_rst_sync_n;
+    rst_n_ingest    <= core_rst_sync_n;
+    rst_n_sequencer <= core_rst_sync_n;
+    rst_n_tm        <= core_rst_sync_n;
+    rst_n_image     <= core_rst_sync_n;
+    rst_n_mbist     <= core_rst_sync_n;
+    rst_n_port      <= core_rst_sync_n;
   end
-
-  // port outputs are forced low as soon as the synchronizer clears
-  assign sensor_ready = sensor_ready_q && core_rst_sync_n;
-  assign image_valid  = image_valid_q && core_rst_sync_n;
 
   // register access
   hif_ahb_slave u_ahb_slave (
@@ -293,12 +299,13 @@ module hif_top (
   // engine
   hif_ingest u_ingest (
     .clk          (clk_core),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_ingest),
+    .rst_sync_n   (core_rst_sync_n),
     .test_enable  (scan_en),
     .sensor_valid (sensor_valid),
     .sensor_sof   (sensor_sof),
     .sensor_data  (sensor_data),
-    .sensor_ready (sensor_ready_q),
+    .sensor_ready (sensor_ready),
     .frame_wanted (frame_wanted),
     .frame_allow  (frame_allow),
     .abort        (ingest_abort),
@@ -318,7 +325,7 @@ module hif_top (
 
   hif_sequencer u_sequencer (
     .clk            (clk_core),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_sequencer),
     .test_enable    (scan_en),
     .run            (run),
     .abort          (abort),
@@ -388,7 +395,7 @@ module hif_top (
 
   hif_tm u_tm (
     .clk           (clk_core),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_tm),
     .test_enable   (scan_en),
     .rd_valid      (rd_valid),
     .rd_bank       (rd_bank),
@@ -424,7 +431,8 @@ module hif_top (
 
   hif_image_out u_image_out (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_image),
+    .rst_sync_n       (core_rst_sync_n),
     .test_enable      (scan_en),
     .drain_start      (drain_start),
     .drain_active     (drain_active),
@@ -434,7 +442,7 @@ module hif_top (
     .part_image_eof   (p_image_eof),
     .part_image_data  (p_image_data),
     .part_image_ready (p_image_ready),
-    .image_valid      (image_valid_q),
+    .image_valid      (image_valid),
     .image_ready      (image_ready),
     .image_sof        (image_sof),
     .image_eof        (image_eof),
@@ -443,7 +451,7 @@ module hif_top (
 
   hif_mbist u_mbist (
     .clk              (clk_core),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_mbist),
     .test_enable      (scan_en),
     .start            (mbist_go),
     .bist_active      (bist_active),
@@ -469,7 +477,7 @@ module hif_top (
   for (genvar p = 0; p < 4; p++) begin : g_partition
     hif_top_part_port u_port (
       .clk               (clk_core),
-      .rst_n             (rst_n),
+      .rst_n             (rst_n_port),
       .rst_sync_n        (core_rst_sync_n),
       .test_enable       (scan_en),
       .part_enable_in    (part_enable),

@@ -104,6 +104,7 @@ module tb_engine;
   hif_ingest u_ingest (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_sync_n   (rst_n),
     .test_enable  (1'b0),
     .sensor_valid (sensor_valid),
     .sensor_sof   (sensor_sof),
