@@ -65,6 +65,9 @@ $(BUILD)/%/synth.v: $$(RTL_$$*) $$(call sdc_for,$$*) tools/synth.tcl
 	@$(call level_env,$*) $(CHECK_RUN) flow/lib/count_cells.tcl > $(@D)/count.log 2>&1
 	@cat $(@D)/synth_units.rpt
 
+# the top's cell count reads the partition's abstract
+$(BUILD)/hif_top/synth.v: $(PARTITION_VIEWS)
+
 # floorplan, scan flops, placement
 $(BUILD)/%/floorplan.def: $(BUILD)/%/synth.v $$(EXTRA_LEFS_$$*) flow/lib/floorplan.tcl flow/lib/common.tcl \
     flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl

@@ -59,7 +59,7 @@ module hif_tm (
   logic [15:0]  bank_raw;
   logic [7:0]   bank_addr [16];
   logic [255:0] bank_rdata [16];
-  logic [255:0] column [16];
+  logic [255:0] group_word [4];
   logic [255:0] queue_word;
   logic [255:0] raw_word;
   logic         clk_queue_word;
@@ -74,7 +74,7 @@ module hif_tm (
   logic [2:0]   tag2_lane;
   logic         tag2_all;
   logic         tag3_valid;
-  logic [15:0]  tag3_bank;
+  logic [3:0]   tag3_group;
   logic [2:0]   tag3_lane;
   logic         tag3_all;
   logic [3:0]   tag3_part;
@@ -175,7 +175,6 @@ module hif_tm (
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
     logic clk_request;
-    logic clk_column;
     logic bank_bist_active;
     logic bank_bist_ce;
     logic bank_bist_we;
@@ -212,7 +211,6 @@ module hif_tm (
     logic       we_q;
     logic       raw_q;
     logic [7:0] addr_q;
-    logic [255:0] column_q;
 
     always_ff @(posedge clk_request) begin
       we_q  <= !read_hit[b];
@@ -245,20 +243,45 @@ module hif_tm (
       .bist_check  (bank_bist_check),
       .bist_error  (bist_error[b])
     );
+  end
 
-    // column read register
-    hif_clock_gate u_gate_column (
-      .clk         (clk),
-      .enable      ((tag2_valid && tag2_bank[b]) || reset),
-      .test_enable (test_enable),
-      .gated_clk   (clk_column)
-    );
+  // Read registers sit at each column pair of four banks, whose pins face
+  // the channel between them, so the word is registered before it crosses
+  // the spine. Bank b is in group 2*(b/8) + (b%4)/2 (the floorplan places
+  // rows of four banks, two rows to a group of pairs).
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    localparam int BASE = 8 * (g / 2) + 2 * (g % 2);
 
-    always_ff @(posedge clk_column) begin
-      column_q <= bank_rdata[b];
+    logic         clk_group;
+    logic [3:0]   member_select;
+    logic [255:0] member_word;
+    logic [255:0] group_q;
+
+    assign member_select = {tag2_bank[BASE + 5], tag2_bank[BASE + 4], tag2_bank[BASE + 1], tag2_bank[BASE]};
+
+    always_comb begin
+      member_word = (bank_rdata[BASE] & {256{member_select[0]}})
+                  | (bank_rdata[BASE + 1] & {256{member_select[1]}})
+                  | (bank_rdata[BASE + 4] & {256{member_select[2]}})
+                  | (bank_rdata[BASE + 5] & {256{member_select[3]}});
     end
 
-    assign column[b] = column_q;
+    hif_clock_gate u_gate_group (
+      .clk         (clk),
+      .enable      ((tag2_valid && |member_select) || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_group)
+    );
+
+    always_ff @(posedge clk_group) begin
+      group_q <= member_word;
+    end
+
+    assign group_word[g] = group_q;
+
+    always_ff @(posedge clk_control) begin
+      tag3_group[g] <= |member_select;
+    end
   end
 
   // write data
@@ -304,7 +327,6 @@ module hif_tm (
     tag2_bank <= tag1_bank;
     tag2_lane <= tag1_lane;
     tag2_all  <= tag1_all;
-    tag3_bank <= tag2_bank;
     tag3_lane <= tag2_lane;
     tag3_all  <= tag2_all;
   end
@@ -312,8 +334,8 @@ module hif_tm (
   // read mux
   always_comb begin
     read_word = '0;
-    for (int b = 0; b < 16; b++) begin
-      read_word = read_word | (column[b] & {256{tag3_bank[b]}});
+    for (int g = 0; g < 4; g++) begin
+      read_word = read_word | (group_word[g] & {256{tag3_group[g]}});
     end
   end
 
