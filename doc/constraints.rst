@@ -8,12 +8,12 @@ Both levels are timed in two modes, at the slow (SS), typical (TT) and fast
 ``clk_core`` port, which also clocks the ``hclk`` domain through the test
 clock mux. Each mode and level has one SDC file:
 
-================== ====================================== ========================================
+================== ====================================== =======================================
 level              ``func``                               ``shift``
-================== ====================================== ========================================
-``hif_top``        ``constraints/hif_top/func.sdc``       ``constraints/hif_top/shift.sdc``
-``hif_partition``  ``constraints/hif_partition/func.sdc`` ``constraints/hif_partition/shift.sdc``
-================== ====================================== ========================================
+================== ====================================== =======================================
+``hif_top``        ``constraints/hif_top_func.sdc``       ``constraints/hif_top_shift.sdc``
+``hif_partition``  ``constraints/hif_partition_func.sdc`` ``constraints/hif_partition_shift.sdc``
+================== ====================================== =======================================
 
 Times are in ps and loads in fF, the units of the cell libraries. The files
 name ports and leaf pins only, because sign-off reads the layout flat. Each
@@ -75,12 +75,12 @@ Every partition port is registered inside the partition, and its other end is
 registered in the top, so each crossing of the boundary is one 709 ps hop
 from a register to a register. The hop is split into 400 ps outside the
 partition and 288 ps inside it, with the 21 ps setup uncertainty left over.
-The split follows from the slow corner (SS, RVT, with the 5% late derate):
+The split follows from the slow corner (SS, RVT):
 
 ============================================ ========== =====================
 item                                         delay      side
 ============================================ ========== =====================
-launch flop, clock to output and inverter    85 ps      launching side
+launch flop, clock to output and inverter    81 ps      launching side
 capture flop setup                           28 ps      capturing side
 ``BUFx4_ASAP7_75t_R`` driving 10 fF           52 ps      each repeater
 150 um of M4 (20 ohm and 0.19 fF per um)      42 ps      wire, unbuffered
@@ -88,17 +88,22 @@ capture flop setup                           28 ps      capturing side
 
 The top's side of an input runs from a spine register in the central band to
 the partition's pin group across a channel of at most 12 um, up to about
-150 um in all. It needs the launch (85 ps), two repeaters with their wire
+150 um in all. It needs the launch (81 ps), two repeaters with their wire
 (about 150 ps) and up to 30 ps between the top's and the partition's mean
-clock arrivals, 265 ps of its 400. The partition's side is an input buffer,
-at most 50 um of wire to its port register and the setup, about 80 ps of its
-288.
+clock arrivals, about 260 ps of its 400. The partition's side is an input
+buffer, at most 50 um of wire to its port register and the setup, about
+80 ps of its 288.
 
 For an output the partition needs the launch, an output buffer and its wire,
-about 135 ps of 288. The top needs the wire with its repeaters, the arrival
-difference and the setup, about 210 ps of 400. Both sides thus keep about
-130 to 210 ps for placement and repair, and neither can spend the other's
-share.
+about 130 ps of 288. The top needs the wire with its repeaters, the arrival
+difference and the setup, about 210 ps of 400. Each side thus keeps 140 to
+210 ps for placement, repair and the 5% derate, and neither can spend the
+other's share.
+
+``tm_rd_valid`` and ``tm_rd_lane`` also reach the enable of the read
+register's clock gate ahead of their port registers. That path, a compare
+with the registered ``partition_id`` and the gate's setup, is held to the
+same 288 ps.
 
 ================================ ======== ========== ========== ===========
 ports                            clock    outside    driver     load
@@ -133,8 +138,8 @@ Clock domain crossings
 
 ``clk_core`` and ``hclk`` are asynchronous. Every path between them is bounded
 to one ``clk_core`` period (709 ps) by ``set_max_delay -ignore_clock_latency``
-in each direction, and has no hold check. All of them belong to the AHB-Lite
-slave's four-phase handshake:
+in each direction, and has no hold check. Apart from the interrupt level, all
+of them belong to the AHB-Lite slave's four-phase handshake:
 
 ============================ ============== ================= ====================
 signal                       from           into              scheme
@@ -145,6 +150,7 @@ signal                       from           into              scheme
 ``held_write``,                                               is high, loaded by the
 ``held_wdata``                                                synchronized request
 ``ack``                      clk_core       hclk              two-flop synchronizer
+``taken``                    clk_core       hclk              two-flop synchronizer
 ``core_up`` (core reset)     clk_core       hclk              two-flop synchronizer
 ``irq_core``                 clk_core       hclk              two-flop synchronizer,
                                                               its output is ``irq``
@@ -170,8 +176,8 @@ free in that mode, so shift and capture paths are both timed.
 Scan
 ----
 
-Scan flops are swapped in and stitched during layout, and the scan ports
-stand in the RTL with their outputs tied low. For equivalence and gate-level
+Scan flops are swapped in and stitched during layout. The scan ports stand in
+the RTL, where the top's own chain outputs are tied low. For equivalence and gate-level
 simulation ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` are not
 compared. The flops of the reset synchronizers stay plain flops, and no chain
 ends on a synchronizer's first stage.

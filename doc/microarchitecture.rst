@@ -12,7 +12,7 @@ module                    function
 ========================= ================================================================
 ``hif_top``               top level: instances, partition boundary registers, test muxes
 ``hif_ingest``            sensor skid buffer, framing, packing of two beats, raw writes
-``hif_tm``                sixteen bank wrappers, column read registers, read mux, spine
+``hif_tm``                sixteen bank wrappers, column pair read registers, read mux, spine
                           registers, lane deskew, write assembly, pass 1 write queue
 ``hif_sequencer``         pass and transform control, read schedule, bank arbitration,
                           block exponents, drain control, ``part_enable``

@@ -212,8 +212,9 @@ Read path
 ~~~~~~~~~
 
 A read reaches a partition's input register within 5 cycles of its bank
-address register: the address register, the bank, the column read register,
-the spine read register and the partition input register.
+address register: the address register, the bank, the read register of the
+bank's column pair (four banks whose pins face one channel), the spine read
+register and the partition input register. It arrives at the fourth edge.
 
 Read schedule
 ~~~~~~~~~~~~~
