@@ -181,3 +181,28 @@ the RTL, where the top's own chain outputs are tied low. For equivalence and gat
 simulation ``scan_en`` is held at 0, and ``scan_in`` and ``scan_out`` are not
 compared. The flops of the reset synchronizers stay plain flops, and no chain
 ends on a synchronizer's first stage.
+
+Exceptions
+----------
+
+These are all the exceptions of both levels. Only hold checks are cut, and
+only where a maximum delay bounds the same paths.
+
+=========================================== ======== ================================================
+exception                                   mode     reason
+=========================================== ======== ================================================
+``test_mode`` held at 0                     func     Tied low outside scan. The test clock mux then
+                                                     passes ``hclk`` and the reset synchronizers are
+                                                     not bypassed.
+``scan_en`` held at 0                       func     Low outside scan. Shift paths are timed in
+                                                     ``shift``.
+``test_mode`` held at 1                     shift    Tied high by the tester, so ``clk_core`` clocks
+                                                     the ``hclk`` domain and the reset pins drive the
+                                                     synchronized resets.
+709 ps from ``rst_core_n`` and ``hresetn``, func     Asserted at any time and released through the
+no hold check                                        reset synchronizers (see `Resets`_).
+709 ps between ``hclk`` and ``clk_core``,   func     Two-flop synchronizers and data held by the
+both ways, no hold check                             handshake (see `Clock domain crossings`_).
+=========================================== ======== ================================================
+
+The 10% derate on the memory macros is a margin rather than an exception.

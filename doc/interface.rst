@@ -42,10 +42,10 @@ port                            dir   width clock       side    function
 Sensor stream
   A frame is 8192 beats in raster order, 32 beats a row. ``sensor_sof`` marks
   the first beat. A beat transfers at an edge where ``sensor_valid`` and
-  ``sensor_ready`` are both 1. ``sensor_ready`` may fall while the engine is
-  stopped, while the TM holds a frame and the FIFO is full, and during reset.
-  While the run bit is clear and no frame is in progress, beats are accepted
-  and dropped.
+  ``sensor_ready`` are both 1. ``sensor_ready`` falls while the TM holds a
+  frame and the FIFO is full, and while the core is in reset. While the run
+  bit is clear and no frame is in progress, beats are accepted and dropped
+  (DROP_COUNT).
 
 Image stream
   One image is 4096 beats, rows 0 to 127 in order, 32 beats a row. A beat
@@ -68,14 +68,16 @@ Registers
 ---------
 
 All registers are in the ``clk_core`` domain and reset by the core reset.
-Writes to read-only registers are ignored and get OKAY.
+Writes to read-only registers are ignored and get OKAY. Bits that no field
+uses read 0.
 
 ====== ================== ====== ======================================================================
 offset name               access fields
 ====== ================== ====== ======================================================================
 0x000  CTRL               RW     [0] RUN. [1] ABORT, write 1 to abort, reads 0. [2] MBIST_START,
                                  write 1 to start, reads 0
-0x004  STATUS             RO     [0] BUSY (a sum or a drain in progress). [1] STOPPING (RUN cleared,
+0x004  STATUS             RO     [0] BUSY (a frame of a sum, or a drain, in progress; 0 while the
+                                 engine waits for a sum's first frame). [1] STOPPING (RUN cleared,
                                  sum not ended). [2] ABORTING. [3] MBIST_BUSY. [4] MBIST_DONE.
                                  [5] MBIST_FAIL. [9:6] MBIST_FAIL of partitions 0 to 3.
                                  [10] MBIST_FAIL of the TM banks. [11] WAIT_SOF (running, no frame)
@@ -103,7 +105,8 @@ offset name               access fields
 0x04C  PEAK2              RO     ``P_2``
 0x050  PEAK3              RO     ``P_3``
 0x054  PEAK4              RO     ``P_4``
-0x058  FRAME_CYCLES       RO     cycles between the starts of the last two frames
+0x058  FRAME_CYCLES       RO     cycles between the accepted ``sensor_sof`` beats of the last two
+                                 frames that started
 0x800  COEF               WO     entry ``k`` at ``0x800 + 8k``: ``Cx[k]`` ([15:0] re, [31:16] im),
                                  held until the entry's second word is written. At ``0x804 + 8k``:
                                  ``Cy[k]``, which writes ``{Cy[k], Cx[k]}`` to table word ``k`` of

@@ -351,10 +351,11 @@ response register (read data and error bit, whose gate opens only to answer an
 access) and the held address, write data and direction of an access (they load
 only at the start of an access).
 
-A reset must be held for at least 8 ``hclk`` cycles (20 ns, 29 ``clk_core``
-cycles). That covers both synchronizers, the reset pipeline into the
-partitions, and the other domain's view of it. While the ``clk_core`` logic is
-in reset, ``sensor_ready`` and ``image_valid`` are low.
+A reset must be held for at least 20.6 ns, which is 8 ``hclk`` cycles and 29
+``clk_core`` cycles. That covers both synchronizers, the reset pipeline into
+the partitions, and the other domain's view of it. ``sensor_ready`` and
+``image_valid`` are low from the first ``clk_core`` edge after ``rst_core_n``
+falls until the core logic has left reset.
 
 A reset of one domain alone has these effects.
 

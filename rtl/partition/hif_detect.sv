@@ -192,9 +192,9 @@ module hif_detect (
       .bist_error  (bist_error[bank])
     );
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(bank_users[bank]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(acc_ce[bank] && drain_ce));
-    assert property (@(posedge clk) disable iff (!rst_n) !(bank_ce[bank] && bist_active));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_users[bank]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(acc_ce[bank] && drain_ce));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_ce[bank] && bist_active));
   end
 
   always_ff @(posedge clk_acc) begin
@@ -205,6 +205,6 @@ module hif_detect (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(drain_busy && pass4_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_busy && pass4_active));
 
 endmodule

@@ -277,7 +277,7 @@ module hif_tm_port (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) word_here[lane] |-> remaining[lane] <= 5'd1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_here[lane] |-> remaining[lane] <= 5'd1);
   end
 
   // The peaks are still for two cycles before finish, so their comparison
@@ -327,11 +327,11 @@ module hif_tm_port (
   assign coef_re[1] = pass4 ? coef_behind[15:0] : coef_rdata[47:32];
   assign coef_im[1] = pass4 ? coef_behind[31:16] : coef_rdata[63:48];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(coef_read && coef_wr_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !(coef_ce && bist_active));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(coef_read && coef_wr_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(coef_ce && bist_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pass3 && rd_valid |-> position[0] == position[1]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pass4 && take_real[1] |-> $past(take_real[0]) && $past(position[0]) == position[1]);
 
 endmodule

@@ -161,7 +161,7 @@ module hif_image_out (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) (in_valid & ~(pushing ? (4'b0001 << current) : 4'b0000)) == 4'b0000)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (in_valid & ~(pushing ? (4'b0001 << current) : 4'b0000)) == 4'b0000)
     else $error("image beat from a partition out of turn");
 
   // drain fifo
@@ -202,7 +202,7 @@ module hif_image_out (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(push && !pop && (count == 4'(DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && (count == 4'(DEPTH))))
     else $error("image fifo overflow");
 
   // fifo head

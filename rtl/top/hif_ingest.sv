@@ -137,7 +137,7 @@ module hif_ingest (
     assign fifo_format[k] = format_q;
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(push && !head_load && (count == 3'(DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !head_load && (count == 3'(DEPTH))))
     else $error("ingest fifo overflow");
 
   assign control_enable = sensor_valid || port_valid || (count != 3'd0) || head_valid || word_full || group_done || abort

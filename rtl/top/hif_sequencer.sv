@@ -896,7 +896,7 @@ module hif_sequencer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) pass_start |-> part_enable)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pass_start |-> part_enable)
     else $error("pass_start without part_enable");
 
 endmodule

@@ -129,11 +129,11 @@ module hif_tm (
   assign bank_access  = read_hit | queue_access | raw_access;
 
   for (genvar b = 0; b < 16; b++) begin : g_single_access
-    assert property (@(posedge clk) disable iff (reset) $onehot0({read_hit[b], queue_access[b], raw_access[b]}))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({read_hit[b], queue_access[b], raw_access[b]}))
       else $error("tm bank %0d asked for two accesses", b);
   end
 
-  assert property (@(posedge clk) disable iff (reset) bist_active |-> !(rd_valid || queue_valid || raw_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) bist_active |-> !(rd_valid || queue_valid || raw_valid))
     else $error("tm access during mbist");
 
   // bank requests

@@ -196,7 +196,7 @@ module hif_tm_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) (word_any && !discard) |-> (word_all && word_one_bin))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (word_any && !discard) |-> (word_all && word_one_bin))
     else $error("tm write word mixes lanes or bins");
 
   // crop window and write address
@@ -336,10 +336,10 @@ module hif_tm_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) !(queue_push && !head_load && (queue_count == 3'(QUEUE_DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(queue_push && !head_load && (queue_count == 3'(QUEUE_DEPTH))))
     else $error("tm write queue overflow");
 
-  assert property (@(posedge clk) disable iff (reset) queue_pop |-> queue_valid)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_pop |-> queue_valid)
     else $error("tm write queue underflow");
 
   assign busy = (|port_valid) || (|line_busy) || assembly_valid || (queue_count != 3'd0) || queue_valid;

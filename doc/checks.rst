@@ -1,0 +1,187 @@
+Own checks
+==========
+
+The sign-off command judges timing, layout, the testbench and the power of
+the sustained workload. The checks in this chapter measure the targets that
+it leaves out: the unknown states after reset, the SRAM enables of all three
+workloads, the idle and half-rate power, the share of SLVT cells and of gated
+flops, and the scan chains. Each is a make target in ``checks.mk``. The
+simulator command lines are in ``tools/sim.mk``, the scripts in
+``scripts/checks/`` and the benches in ``tests/``. Results go to
+``build/checks/``.
+
+=========================== ================================================= ============================
+target                      measures                                          source of the design
+=========================== ================================================= ============================
+``check-fourstate``         control outputs after reset, in four states       RTL, ``synth.v`` of both
+                                                                              levels
+``check-sram-enables``      enabled cycles of every memory macro              RTL (``SRAM_SIM=netlist``:
+                                                                              the latest netlists)
+``check-power``             standard-cell power of the three workloads        latest netlists and layouts
+``check-vt``                SLVT cells and flops behind clock gates           latest layouts
+``check-scan``              shift through every scan chain                    latest netlists
+=========================== ================================================= ============================
+
+The latest layout of a level is ``final`` where ``build/LEVEL/final.def``
+exists and ``placed`` otherwise. A check only reads the layout's files, so it
+never starts a layout step. A check that cannot run (a missing file, a
+simulation that does not finish, a report without its table) fails.
+
+Kit cells are simulated from models that ``scripts/checks/cell_models.py``
+makes from the typical Liberty files of all three threshold flavours. The
+Liberty files give the integrated clock gates no function, so the script
+adds them as a latch that is open while ``CLK`` is low, enabled by ``ENA``
+or ``SE``.
+
+Four states after reset
+-----------------------
+
+``tests/fourstate/hif_fourstate_tb.sv`` starts ``hif_top`` with every flop
+and every data input unknown. Both resets are held together for the
+minimum of 8 ``hclk`` cycles (20.561 ns). The control inputs are unknown
+during the reset and idle from its release, and ``test_mode`` and
+``scan_en`` are 0. The bench then watches the control outputs at every edge
+of their clock for 400 ``clk_core`` cycles, makes an ``IRQ_ENABLE`` write
+and a ``STATUS`` read, and watches for 400 more.
+
+The check passes when no control output (``sensor_ready``, ``image_valid``,
+``image_sof``, ``image_eof``, ``hreadyout``, ``hresp``, ``irq``) is unknown
+or floating at the end of the reset or at any edge after it, the two
+accesses end with OKAY and the simulator exits without an error. The
+design's own assertions are held off until the reset ends, because they
+see an unknown registered reset until it has passed its pipeline.
+
+Enabled SRAM cycles
+-------------------
+
+``tests/activity/activity_top.sv`` places the main testbench beside a
+window that counts, at the design's ports, the frame starts accepted, the
+images drained and the coefficient table words written.
+``tests/activity/sram_enables.sv`` binds a counter into every memory macro,
+which counts the reads and writes at the macro's own clock inside the
+window (``ce_in`` with ``we_in`` for the single-port macros, ``ren_in`` and
+``wen_in`` for the register files). An unknown enable counts as enabled. The
+``workload`` and ``halfrate`` runs are counted from the release of the core
+reset to the end, and ``idle`` from 6.5 us, after the configuration, the
+table load and the run bit, to the end.
+
+Accesses
+~~~~~~~~
+
+The accesses below follow from the specification (sections Processing,
+Transpose memory and Lane arithmetic) and the memory organization of the
+microarchitecture. ``F`` is the number of frames, ``I`` the number of images
+drained and ``T`` the number of table words written.
+
+==================== ===== ===================================== ====================
+macro                count reads                                 writes
+==================== ===== ===================================== ====================
+fakeram7_256x256     16    12288 F                               12288 F
+fakeram_256x128      16    16384 I + 4096 (F - I)                4096 F
+fakeram7_128x64      4     16384 F                               4 T
+fakeregfile_128x64   8     98304 F                               98304 F
+fakeregfile_64x64    8     131072 F                              131072 F
+==================== ===== ===================================== ====================
+
+Transpose memory
+  A frame of 65536 pixels is 4096 raw words of 16 pixels, written by the
+  ingest and read once in pass 1. Pass 1 writes 256 rows of 128 bins, 4096
+  words of 8 samples, which pass 2 reads. Pass 2 writes 128 columns of 128
+  bins, 2048 words, pass 3 reads and writes 2048 and pass 4 reads 2048. A
+  frame therefore makes 12288 reads and 12288 writes.
+
+Delay memories
+  Each lane's 128-sample line is read and written once for every sample of
+  a 256-point transform and is passed over by 128-point transforms. The
+  64-sample line is read and written once for every sample of either size.
+  A lane takes 8192 samples of 256-point transforms in pass 1, 4096 in
+  pass 2 and 2048 of 128-point transforms in each of passes 3 and 4, so a
+  frame gives 12288 accesses of each kind to the 128-sample line and 16384
+  to the 64-sample line, for each of the eight lanes.
+
+Coefficient table
+  Passes 3 and 4 read one table word for each sample position, 16
+  transforms of 128 positions each. Both lanes of a partition use that
+  word: in pass 3 they run in step, and in pass 4 the second lane takes a
+  held copy one cycle later. A frame makes 4096 reads in each partition. A
+  table write (``Cy`` at ``0x804 + 8k``) writes one word in every
+  partition.
+
+Sum banks
+  A partition's 4096 sums of 32 bits are 1024 words over four banks. Every
+  frame writes each word once, and a frame after the first of its sum reads
+  it once before. A drain sends 1024 beats, each with one pixel from each of
+  the four banks, so it reads 4096 words.
+
+The check passes when no macro kind has more reads or more writes than its
+accesses in any of the three runs, which leaves zero for every macro in the
+idle window. It also needs the count of instances of each kind, the
+testbench's pass line, and no assertion failure after the window opens.
+
+Power
+-----
+
+The netlists of both levels run the main testbench in a build with toggle
+counts (SAIF). The three workloads are measured in windows of the
+steady state:
+
+============ =============================================== ===============
+run          window                                          cycles
+============ =============================================== ===============
+workload     second to fifth frame start                     3 frames
+halfrate     first to third frame start                      72000
+idle         6.5 us to the end of the run                    about 7,500
+============ =============================================== ===============
+
+The toggle counts start when the window opens, while the simulator counts
+the time at each value from zero, so ``scripts/checks/saif_window.py`` sets
+the duration to the window and scales those times to it.
+``scripts/checks/power.tcl`` reads each level's layout at the typical
+corner, with its extracted parasitics where it has them and otherwise with
+parasitics estimated from placement, and reports the power of each
+partition instance and of the top's own cells. ``scripts/checks/power.py``
+adds the sequential, combinational and clock groups of the top and the four
+partitions.
+
+The standard-cell power of ``idle`` must be at most 14% of that of
+``workload``, and that of ``halfrate`` at most 62%. At least 90% of the
+pins of each report must carry activity from the simulation. The macros'
+own power is given beside it as an estimate, from each macro's accesses per
+cycle in the window and the SRAM power at one access a cycle (8 mW for the
+transpose memory banks, 4.5 mW for the sum banks, 2 mW for the table and
+the delay memories, with a read and a write of a register file in one cycle
+taken as one access).
+
+SLVT cells and gated flops
+--------------------------
+
+``scripts/checks/vt_gating.tcl`` counts the cells of a level's layout by
+threshold flavour (the ``_L``, ``_R`` and ``_SL`` suffixes of ASAP7) and
+traces the clock pin of every flop back through buffers and inverters to an
+integrated clock gate. Tap, filler and decap cells and the macros are not
+counted. ``scripts/checks/vt_gating.py`` adds the top and four partitions.
+SLVT cells must be at most 35% of the cells, and at least 95% of the flops
+must be behind a clock gate, for each level and for the whole design. The
+floorplan check reports the gated share of each placed level as well.
+
+Scan chains
+-----------
+
+``tests/scan/scan_shift.sv`` drives the test clock with ``scan_en`` and
+``test_mode`` at 1 and shifts a different pseudo-random sequence into every
+chain, 4000 cycles in four states from an unknown start. It is used by one
+bench for each level: ``hif_partition_scan_tb`` (16 chains) and
+``hif_top_scan_tb`` (72 chains, the top's 8 and each partition's 16).
+``scripts/checks/scan_chains.py`` finds for every chain the delay and
+polarity with which ``scan_out`` follows ``scan_in``.
+
+A chain passes when its output follows its input with one fixed delay and
+polarity from the chain's length on, allowing two further edges of
+unknown output. The chains of one group (the top's own, or one partition's)
+must differ in length by at most one flop. For the partition, the lengths
+and inversions must also agree with the layout's chain report. Every SDFH
+flop gives ``QN``, so a chain inverts once for each of its flops and for any
+inverter the stitching added.
+
+Results
+-------
