@@ -6,6 +6,7 @@ module hif_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       test_mode_n;
 
   // the only asynchronous clear in the design
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -16,7 +17,22 @@ module hif_reset_sync (
     end
   end
 
-  // scan controls the reset from the pin
-  assign rst_sync_n = test_mode ? rst_async_n : stage[1];
+  // Scan controls the reset from the pin. Kit cells keep synthesis from
+  // merging the bypass into logic that leaves rst_async_n an arc into the
+  // registered resets with test_mode held at 0.
+  (* keep *)
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  (* keep *)
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_async_n),
+    .A2 (test_mode),
+    .B1 (stage[1]),
+    .B2 (test_mode_n),
+    .Y  (rst_sync_n)
+  );
 
 endmodule

@@ -30,6 +30,8 @@ module hif_detect (
   output logic [3:0]           bist_error
 );
 
+  logic checked = 1'b0;
+
   logic                     clk_acc;
   logic                     clk_drain;
   logic                     clk_bank;
@@ -192,9 +194,9 @@ module hif_detect (
       .bist_error  (bist_error[bank])
     );
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(bank_users[bank]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(acc_ce[bank] && drain_ce));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_ce[bank] && bist_active));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) $onehot0(bank_users[bank]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(acc_ce[bank] && drain_ce));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(bank_ce[bank] && bist_active));
   end
 
   always_ff @(posedge clk_acc) begin
@@ -205,6 +207,14 @@ module hif_detect (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(drain_busy && pass4_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(drain_busy && pass4_active));
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
 
 endmodule

@@ -24,6 +24,8 @@ module hif_detect_lane #(
   output logic                 busy
 );
 
+  logic checked = 1'b0;
+
   localparam logic [1:0] LAST_SLOT = 2'd3;
 
   typedef logic [31:0] word_t;
@@ -346,8 +348,8 @@ module hif_detect_lane #(
                 sat_event;
 
   // every read is followed by the write of its word
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(read_next, 2) |-> write_next);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_next && !first |-> $past(read_next, 2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) $past(read_next, 2) |-> write_next);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) write_next && !first |-> $past(read_next, 2));
 
   // lane output order, bin bitrev(t) for output t
   always_ff @(posedge clk) begin
@@ -358,8 +360,16 @@ module hif_detect_lane #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid |-> out_bin == {1'b0, {<<{position}}});
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid && out_first |-> position == 7'd0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid && out_last |-> position == 7'd127);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) out_valid |-> out_bin == {1'b0, {<<{position}}});
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) out_valid && out_first |-> position == 7'd0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) out_valid && out_last |-> position == 7'd127);
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
 
 endmodule

@@ -51,6 +51,8 @@ module hif_tm_port (
   output logic                 bist_error
 );
 
+  logic checked = 1'b0;
+
   logic                  pass1;
   logic                  pass4;
   logic                  size128;
@@ -277,7 +279,7 @@ module hif_tm_port (
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_here[lane] |-> remaining[lane] <= 5'd1);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) word_here[lane] |-> remaining[lane] <= 5'd1);
   end
 
   // The peaks are still for two cycles before finish, so their comparison
@@ -327,11 +329,19 @@ module hif_tm_port (
   assign coef_re[1] = pass4 ? coef_behind[15:0] : coef_rdata[47:32];
   assign coef_im[1] = pass4 ? coef_behind[31:16] : coef_rdata[63:48];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(coef_read && coef_wr_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(coef_ce && bist_active));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(coef_read && coef_wr_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(coef_ce && bist_active));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked)
     pass3 && rd_valid |-> position[0] == position[1]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked)
     pass4 && take_real[1] |-> $past(take_real[0]) && $past(position[0]) == position[1]);
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
 
 endmodule

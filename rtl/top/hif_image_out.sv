@@ -23,6 +23,8 @@ module hif_image_out (
   output logic [127:0] image_data
 );
 
+  logic checked = 1'b0;
+
   localparam int DEPTH = 8;
   localparam int WIDTH = 130;
   localparam int SLICES = 5;
@@ -161,7 +163,7 @@ module hif_image_out (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (in_valid & ~(pushing ? (4'b0001 << current) : 4'b0000)) == 4'b0000)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) (in_valid & ~(pushing ? (4'b0001 << current) : 4'b0000)) == 4'b0000)
     else $error("image beat from a partition out of turn");
 
   // drain fifo
@@ -202,7 +204,7 @@ module hif_image_out (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && (count == 4'(DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) !(push && !pop && (count == 4'(DEPTH))))
     else $error("image fifo overflow");
 
   // fifo head
@@ -308,6 +310,14 @@ module hif_image_out (
         skid_select <= '0;
       end
       drain_done <= take && image_eof;
+    end
+  end
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checked <= 1'b1;
     end
   end
 

@@ -28,6 +28,8 @@ module hif_ingest (
   output logic         format_beat
 );
 
+  logic checked = 1'b0;
+
   localparam int DEPTH = 4;
   localparam int SLICES = 4;
 
@@ -137,7 +139,7 @@ module hif_ingest (
     assign fifo_format[k] = format_q;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !head_load && (count == 3'(DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) !(push && !head_load && (count == 3'(DEPTH))))
     else $error("ingest fifo overflow");
 
   assign control_enable = sensor_valid || port_valid || (count != 3'd0) || head_valid || word_full || group_done || abort
@@ -301,6 +303,14 @@ module hif_ingest (
       if (group_done) begin
         raw_groups <= raw_groups + 6'd1;
       end
+    end
+  end
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checked <= 1'b1;
     end
   end
 

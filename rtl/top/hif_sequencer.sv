@@ -73,6 +73,8 @@ module hif_sequencer (
   output logic [31:0]  frame_cycles
 );
 
+  logic checked = 1'b0;
+
   typedef enum logic [2:0] {
     IDLE,
     WAIT,
@@ -896,7 +898,15 @@ module hif_sequencer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) pass_start |-> part_enable)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) pass_start |-> part_enable)
     else $error("pass_start without part_enable");
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checked <= 1'b1;
+    end
+  end
 
 endmodule

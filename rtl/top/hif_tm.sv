@@ -39,6 +39,8 @@ module hif_tm (
   output logic [15:0]   bist_error
 );
 
+  logic checked = 1'b0;
+
   logic         reset;
 
   logic         queue_valid;
@@ -129,11 +131,11 @@ module hif_tm (
   assign bank_access  = read_hit | queue_access | raw_access;
 
   for (genvar b = 0; b < 16; b++) begin : g_single_access
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({read_hit[b], queue_access[b], raw_access[b]}))
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) $onehot0({read_hit[b], queue_access[b], raw_access[b]}))
       else $error("tm bank %0d asked for two accesses", b);
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) bist_active |-> !(rd_valid || queue_valid || raw_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) bist_active |-> !(rd_valid || queue_valid || raw_valid))
     else $error("tm access during mbist");
 
   // bank requests
@@ -370,6 +372,14 @@ module hif_tm (
 
     always_ff @(posedge clk_control) begin
       part_rd_lane[3*p +: 3] <= tag3_lane;
+    end
+  end
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checked <= 1'b1;
     end
   end
 

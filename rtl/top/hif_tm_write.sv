@@ -19,6 +19,8 @@ module hif_tm_write (
   output logic         busy
 );
 
+  logic checked = 1'b0;
+
   localparam int QUEUE_DEPTH = 4;
   localparam int ENTRY_WIDTH = 268;
   localparam int SLICES = 9;
@@ -196,7 +198,7 @@ module hif_tm_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (word_any && !discard) |-> (word_all && word_one_bin))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) (word_any && !discard) |-> (word_all && word_one_bin))
     else $error("tm write word mixes lanes or bins");
 
   // crop window and write address
@@ -336,12 +338,20 @@ module hif_tm_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(queue_push && !head_load && (queue_count == 3'(QUEUE_DEPTH))))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) !(queue_push && !head_load && (queue_count == 3'(QUEUE_DEPTH))))
     else $error("tm write queue overflow");
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_pop |-> queue_valid)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) queue_pop |-> queue_valid)
     else $error("tm write queue underflow");
 
   assign busy = (|port_valid) || (|line_busy) || assembly_valid || (queue_count != 3'd0) || queue_valid;
+
+  // Assertions wait for the first reset, because a random start state
+  // means nothing before it.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checked <= 1'b1;
+    end
+  end
 
 endmodule

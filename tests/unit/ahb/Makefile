@@ -5,6 +5,8 @@ SOURCES = \
 	$(ROOT)/tests/unit/common/ICGx1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/common/hif_clock_gate.sv \
 	$(ROOT)/rtl/common/hif_sync.sv \
+	$(ROOT)/tests/unit/common/AO22x1_ASAP7_75t_R.sv \
+	$(ROOT)/tests/unit/common/INVx1_ASAP7_75t_R.sv \
 	$(ROOT)/rtl/common/hif_reset_sync.sv \
 	$(ROOT)/rtl/top/hif_ahb_slave.sv \
 	ahb_register_stub.sv \
