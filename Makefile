@@ -1,0 +1,42 @@
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := bench
+
+SIGNOFF_CORES ?= 4
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES)
+REPORTS = $(BUILD)/signoff
+
+.PHONY: cases bench early signoff ci check-lists
+.PHONY: $(foreach s,bench early signoff,$(addprefix $(s)-,$(LEVELS)))
+
+# reference cases
+cases:
+	python3 model/hif_model.py cases
+
+# design and bench
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF_RUN) signoff/$*.toml --only design,bench --out $(REPORTS)/$*.bench
+
+# constraints and taps on the placed layout
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/placed.def
+	$(SIGNOFF_RUN) signoff/$*.toml --early $< --out $(REPORTS)/$*.early
+
+# whole sign-off, the partition first since the top reads its report
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-hif_top: signoff-hif_partition
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: place-% check-lists
+	$(SIGNOFF_RUN) signoff/$*.toml --out $(REPORTS)/$*
+
+# own checks
+check-lists:
+	python3 scripts/check_lists.py
+
+ci:
+	CI=true bash .ci/run
