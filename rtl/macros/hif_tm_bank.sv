@@ -20,6 +20,8 @@ module hif_tm_bank (
   logic [255:0] macro_wdata;
   logic         check_pending;
   logic         check_data;
+  logic         slice_pending;
+  logic [15:0]  slice_error;
 
   // test port select
   assign macro_ce    = bist_active ? bist_ce : ce;
@@ -36,13 +38,19 @@ module hif_tm_bank (
     .rd_out  (rdata)
   );
 
-  // compare one cycle after the read
+  // compare in two steps after the read
   // The word is all zeros or all ones, so both reductions are formed from
-  // the read data alone and the background only picks one of them.
+  // the read data alone and the background only picks one of them. The
+  // bank's clock can arrive late beside its registers, so sixteen slice
+  // results are registered before the last OR.
   always_ff @(posedge clk) begin
     check_pending <= bist_active && bist_ce && !bist_we && bist_check;
     check_data    <= bist_data;
-    bist_error    <= check_pending && (check_data ? !(&rdata) : (|rdata));
+    slice_pending <= check_pending;
+    for (int slice = 0; slice < 16; slice++) begin
+      slice_error[slice] <= check_data ? !(&rdata[16*slice +: 16]) : (|rdata[16*slice +: 16]);
+    end
+    bist_error <= slice_pending && (|slice_error);
   end
 
 endmodule

@@ -10,7 +10,7 @@ module macros_tb;
 
   always #0.3545 clk = !clk;
 
-  single_port_check #(.KIND(1), .ADDR_WIDTH(8), .DATA_WIDTH(256)) u_tm_bank (
+  single_port_check #(.KIND(1), .ADDR_WIDTH(8), .DATA_WIDTH(256), .ERROR_DELAY(2)) u_tm_bank (
     .clk (clk), .start (start[0]), .done (done[0]), .errors (errors[0])
   );
 

@@ -1,7 +1,8 @@
 module single_port_check #(
   parameter int KIND = 1,
   parameter int ADDR_WIDTH = 8,
-  parameter int DATA_WIDTH = 256
+  parameter int DATA_WIDTH = 256,
+  parameter int ERROR_DELAY = 1
 ) (
   input  logic clk,
   input  logic start,
@@ -112,10 +113,12 @@ module single_port_check #(
     bist_ce = 1'b0;
     bist_check = 1'b0;
     bist_data = !background;
-    if (bist_error !== 1'b0) begin
-      fail("bist_error before its cycle");
+    for (int wait_cycle = 0; wait_cycle < ERROR_DELAY; wait_cycle++) begin
+      if (bist_error !== 1'b0) begin
+        fail("bist_error before its cycle");
+      end
+      cycle();
     end
-    cycle();
     if (bist_error !== expect_error) begin
       fail($sformatf("bist_error %b on word %0d, expected %b", bist_error, address, expect_error));
     end
