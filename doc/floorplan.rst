@@ -4,8 +4,8 @@ Floorplan
 Dihing-HIF is laid out in two levels. The partition ``hif_partition`` is
 hardened once and placed four times in the top ``hif_top``, mirrored so that
 the pins of all four copies face the central band of the top's spine. Both
-levels are ASAP7, with the slow corner for timing and 4 threads for every
-layout step. The scripts are in ``flow/`` (``flow/lib/`` for the steps,
+levels are ASAP7. Placement is timed at the slow corner, and the clock tree
+and later stages at the slow and fast corners together. The scripts are in ``flow/`` (``flow/lib/`` for the steps,
 ``flow/<level>/`` for the settings of each level) and the tools that run
 them are listed in ``tools/``.
 
@@ -20,15 +20,31 @@ target                            result
 ``scan-LEVEL``                    ``build/LEVEL/scan.{odb,def}``: plain flops swapped to scan flops
 ``place-LEVEL``                   ``build/LEVEL/global_place.*`` and ``placed.{odb,def}``, with
                                   ``place_setup.rpt``, ``place_hold.rpt``, ``place_metrics.txt``
+``cts-LEVEL``                     ``build/LEVEL/cts.{odb,def}``: clock tree, memory clocks, repair in
+                                  the functional and then the shift mode
+``grt-LEVEL``                     ``build/LEVEL/grt.{odb,def}``: global route, repair, route again
+``route-LEVEL``                   ``build/LEVEL/routed.{odb,def}``: detailed route, ``route_drc.rpt``
+``eco-LEVEL``                     ``build/LEVEL/eco.{odb,def}``: the level's ``eco.tcl`` on extracted
+                                  wires, a functional and a shift round
+``final-LEVEL``                   ``build/LEVEL/final.{odb,def,v,spef}``: fill, checks, extraction,
+                                  ``final_clock.rpt``
+``gds-LEVEL``                     ``build/LEVEL/final.gds``
+``views``                         the partition's ``abstract.lef`` and
+                                  ``hif_partition_{slow,typical,fast}.lib``
 ``check-floorplan-LEVEL``         the floorplan check on ``placed.def``
 ``picture-LEVEL``                 ``doc/images/LEVEL_placed.png``
+``picture-routed-LEVEL``          ``doc/images/LEVEL_routed.png``
+``script-LEVEL SCRIPT=FILE``      a layout script of one's own in the level's settings, for example
+                                  ``scripts/clock_report.tcl`` (``STAGE`` names the database)
 ================================= ==================================================================
 
-``synth``, ``floorplan``, ``scan``, ``place``, ``check-floorplan`` and
-``pictures`` run both levels. The top's floorplan needs the partition's
-abstract (``build/hif_partition/abstract.lef``) and its synthesis reads the
-partition's timing view when one has been written; both come from the placed
-partition.
+Each stage reads the database of the one before and writes its own, so a
+change reruns only the stages behind it. Placement, clock tree and global
+routing run on 4 threads, detailed routing and the ECO on 8
+(``ROUTE_THREADS``). ``synth``, ``floorplan``, ``scan``, ``place``,
+``check-floorplan`` and ``pictures`` run both levels. The top's floorplan
+needs the partition's abstract and its synthesis reads the partition's slow
+timing view; both come from the routed partition.
 
 Partition
 ---------
@@ -72,28 +88,45 @@ the logic that drives it.
 =============================== ================== ======= ======================== ======================================
 macro                           master             orient  lower left (um)          placement
 =============================== ================== ======= ======================== ======================================
-``u_detect.g_bank[0]``          fakeram_256x128    MY      0.864, 151.200           west pair, pins east into the channel
-``u_detect.g_bank[1]``          fakeram_256x128    R0      38.016, 151.200          west pair, pins west into the channel
-``u_detect.g_bank[2]``          fakeram_256x128    MY      63.936, 151.200          east pair, pins east into the channel
-``u_detect.g_bank[3]``          fakeram_256x128    R0      101.952, 151.200         east pair, pins west into the channel
-``u_tm_port.u_coef``            fakeram7_128x64    R0      101.952, 71.280          east edge, between the lane bands
-lane 0 ``u_a1`` (128 words)     fakeregfile_128x64 R0      66.528, 19.440           input end of lane band 0
-lane 0 ``u_a2`` (64 words)      fakeregfile_64x64  R0      79.488, 21.600           input end of lane band 0
-lane 1 ``u_a1`` (128 words)     fakeregfile_128x64 R0      66.528, 92.880           input end of lane band 1
-lane 1 ``u_a2`` (64 words)      fakeregfile_64x64  R0      79.488, 97.200           input end of lane band 1
+``u_detect.g_bank[0]``          fakeram_256x128    MY      2.160, 159.840           west pair, pins east into the channel
+``u_detect.g_bank[1]``          fakeram_256x128    R0      37.584, 159.840          west pair, pins west into the channel
+``u_detect.g_bank[2]``          fakeram_256x128    MY      66.960, 159.840          east pair, pins east into the channel
+``u_detect.g_bank[3]``          fakeram_256x128    R0      105.408, 159.840         east pair, pins west into the channel
+``u_tm_port.u_coef``            fakeram7_128x64    R0      105.408, 71.280          east edge, between the lane bands
+lane 0 ``u_a2`` (64 words)      fakeregfile_64x64  R0      80.784, 4.320            input end of lane band 0, lower
+lane 0 ``u_a1`` (128 words)     fakeregfile_128x64 R0      80.784, 36.720           input end of lane band 0, upper
+lane 1 ``u_a2`` (64 words)      fakeregfile_64x64  R0      80.784, 84.240           input end of lane band 1, lower
+lane 1 ``u_a1`` (128 words)     fakeregfile_128x64 R0      80.784, 116.640          input end of lane band 1, upper
 =============================== ================== ======= ======================== ======================================
 
 The sum banks stand along the north edge as two facing pairs. The channels
 between the banks of a pair (about 20 um) hold the accumulate logic of
 ``u_detect``. Below them the two lanes run as bands of about 73 um from the
-port edge westward, lane 0 beside the pins. Each lane's delay memories stand
-at its input (east) end, 14 um inside the coefficient table's column so that
-the port registers keep a strip along the pins. The coefficient table is
-flush with the east edge between the two bands and above the pins.
+port edge westward, lane 0 beside the pins. Each lane's two delay memories
+stand one above the other at its input (east) end, with their pin edges in
+line, 14 um inside the coefficient table's column so that the port registers
+keep a strip along the pins. Side by side, the nets of the eastern memory
+would cross the western one's pin edge. The coefficient table is flush with
+the east edge between the two bands and above the pins.
+
+A memory's pin edge is kept at least 1 um from the M5 strap pairs: before it
+is placed, a memory moves away from its pins in steps of 0.432 um until the
+edge is clear of the window that starts at a pair's second strap
+(0.972 + 5.4k um in the partition, 1.512 + 5.4k um at the top) and reaches
+0.312 um past it.
 
 Every macro has a 2.0 um keep-out: no rows are made within it, so no cell can
-be placed there. Rows are cut around the macros and each row segment gets a
-tap cell at both ends and every 25 um (taps reach 30 um in ASAP7).
+be placed there. Beside the pin edge of every memory the rows are cut for a
+further 3 um, so the router can leave each pin on M4. Rows are cut around the
+macros and each row segment gets a tap cell at both ends and every 25 um
+(taps reach 30 um in ASAP7).
+
+The register files' LEF views leave a 0.076 um gap between their pins and
+their M4 obstruction. The router puts min-area patches into that gap and
+breaks the end-of-line rules against the supply bars and the body, so the
+layout reads run-time copies (``build/macros/fakeregfile_*.lef``) whose M4
+obstruction starts at the edge, as in the memories' own views. Pins, supply
+bars and size are unchanged.
 
 Power grid
 ~~~~~~~~~~
@@ -207,11 +240,114 @@ Scan
 After the floorplan, every plain flop (``DFFHQNx1`` to ``x3``) is replaced by
 the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``). Both
 give only QN, so D, CLK and QN keep their nets and the function is unchanged
-while ``scan_en`` is 0. ``SE`` is joined to ``scan_en`` and ``SI`` to the flop's
-own QN until the chains (16 in each partition, 8 at the top) are stitched by
-location after a first placement. Synthesis does not use ``DFFHQx4``, which
-has no scan twin. The reset synchronizer flops have an asynchronous clear and
-stay plain.
+while ``scan_en`` is 0. Synthesis does not use ``DFFHQx4``, which has no scan
+twin. The reset synchronizer flops have an asynchronous clear and stay plain.
+
+The chains are stitched after the first global placement
+(``flow/lib/stitch.tcl``). The flops are walked in bands of 2.16 um,
+alternately east and west, domain by domain, and the walk is cut into chains
+of equal length. Each chain starts at ``scan_in[i]`` and ends at
+``scan_out[i]``:
+
+=============== ======= ============ =================================================
+level           chains  flops each   chain end
+=============== ======= ============ =================================================
+partition       16      1,197-1,199  the RTL's ``scan_out[i]`` register, then an inverter
+top             8       1,558-1,559  the cell that drove the tied-off ``scan_out[i]``
+=============== ======= ============ =================================================
+
+The partitions' chains pass through the top on ``scan_in``/``scan_out``
+bits 8 to 71. SI takes the QN of the flop before, so a bit is inverted at
+every flop. ``build/LEVEL/scan_chains.rpt`` gives each chain's first and last
+flop, its length and its number of inversions, from which the tester's
+expected polarity follows. A synchronizer's first stage (``meta``) is always
+followed by its own second stage, so that no chain ends on it and the
+metastable flop feeds nothing else. At the top the chains start in
+``clk_core``, against which ``scan_in`` is timed, and the ``hclk`` flops
+come last.
+
+``scan_en`` reaches every SE pin, of the flops and of the clock gates, through
+a tree built by location: BUFx4 for each 6 um square of loads, BUFx8 for
+each 40 um square of those and BUFx12 above, until eight loads are left for
+the port. Buffers that placement had already put on ``scan_en`` are removed
+first. The shift mode's repair sizes the tree for its slew limit.
+
+Equivalence of the final netlist with the RTL is proved with ``scan_en`` and
+``test_mode`` held at 0 and the scan outputs taken off both sides (``make
+equiv-LEVEL``; ``tools/`` names the checker).
+
+Clock tree
+----------
+
+Both levels build the tree on the slow corner with SLVT buffers (BUFx16f at
+the root, BUFx4 to BUFx12 below), a slew aim of 50 ps, so that the 60 ps
+limit at the typical corner holds, and a skew bound of 30 ps. The clock wire
+is priced on M5 (``set_wire_rc -clock -layer M5``), because the platform's
+clock value overstates its delay nearly threefold.
+
+The partition's root clock gate ``u_root_gate.u_icg`` is the clock gate on
+the ``clk_core`` port net, and its enable flop ``root_enable`` is the flop
+behind the gate's enable. Both are fixed beside the clock pin before global
+placement, so the tree starts at the gate.
+
+Memory clock pins are taken off the clock nets before the tree is built, since
+the tree builder would otherwise put them on a tree of their own that clocks
+them far from their registers. Afterwards each memory gets a BUFx8 beside its
+clock pin, fed from the input of the nearest leaf buffer of its own branch, so
+it is clocked with the registers around it. A clock gate that drives memories
+directly (the partition's sum-bank gate) is made ICGx4 first. At the top the
+partitions stay sinks of the tree, which balances them by the insertion delay
+in their timing views.
+
+Once the tree stands, ``::clock_tree_built`` is set and the constraints are
+read again, so the port budgets count from the tree's mean arrival. Setup and
+hold are then repaired with the hold margins below, and the cells are
+legalized. A second session reads the shift constraints, where ``scan_en`` is
+free, and repairs the ``scan_en`` tree and the chains' hold.
+
+=================================== ============ ============
+figure                              partition    top
+=================================== ============ ============
+hold margin, functional (ps)        10           5
+hold margin, shift (ps)             10           0
+insertion delay, typical (ps)       225 to 345   141 (partition pins) to 563
+=================================== ============ ============
+
+``scripts/clock_report.tcl`` writes each clock's insertion delay, spread and
+skew at every corner (``build/LEVEL/cts_clock.rpt`` and
+``final_clock.rpt``, or ``make script-LEVEL SCRIPT=scripts/clock_report.tcl``).
+
+Routing
+-------
+
+Signals route on M2 to M6 in the partition and M2 to M7 at the top, clocks
+from M4, with the platform's 0.25 global routing adjustment. A global route
+that leaves an edge without a free track stops the stage. Repair on global
+routes is followed by a second global route, and detailed routing starts
+from a fresh global route of the saved stage. The last violations are left to
+the level's ``eco.tcl`` on the routed database, which repairs on extracted
+wires (rules ``rcx_patterns.rules``) and reroutes what it changed, in a
+functional round and then a shift round. At the top it first removes the
+hold buffers that the estimated rounds left on paths that miss setup.
+
+The final stage fills the rows with the filler cells of all three threshold
+flavours, checks placement, antennas (ASAP7 has no rules) and the router's
+rules, writes the netlist without fill and taps, and extracts the SPEF.
+
+GDS and views
+-------------
+
+``flow/lib/gds.py`` streams the final DEF with KLayout and the platform's
+technology file, and takes each cell's layout from the kit's GDS files (and,
+at the top, from the partition's GDS). The memories ship without a layout and
+stay empty cells. In the partition's GDS every pin shape (datatype 251) is
+also drawn on its metal (datatype 0), so that the top's wires meet metal at
+the partition's edge.
+
+The partition's abstract LEF and its Liberty views come from the final
+database, each corner in a layout session of its own with only that corner
+loaded, and from a copy of the constraints without ``set_driving_cell``,
+which would otherwise count the clock port's driver into every arc.
 
 Floorplan check
 ---------------

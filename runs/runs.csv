@@ -5,3 +5,8 @@ top-1,hif_top,placed,-652.2,-110765.6,1.2,not kept,not routed,12040.1
 top-2,hif_top,placed,-654.5,-90263.3,20.9,0.099,not routed,12014.4
 part-3,hif_partition,placed,17.3,0.0,11.4,0.099,not routed,14047.0
 top-3,hif_top,placed,44.9,0.0,44.8,0.099,not routed,10771.3
+part-4,hif_partition,placed,22.4,0.0,10.9,not kept,not routed,14032.4
+part-5,hif_partition,cts,-10.6,-94.8,-27.4,not routed,not routed,14584.7
+part-6,hif_partition,routed,6.8,0.0,9.9,0,0,14613.1
+top-4,hif_top,placed,-65.9,-1116.7,50.7,not kept,not routed,10407.7
+top-5,hif_top,routed,-236.2,-29440.0,10.3,0,0,12830.8

@@ -56,7 +56,9 @@ lassign [master_size $coef_table] coef_w coef_h
 set coef_y [expr {max($lanes_top / 2.0 - $coef_h / 2.0, $pins_north + $gap)}]
 put_macro $coef_table [expr {$east - $coef_w}] $coef_y R0
 
-# delay memories at the east (input) end of each lane band, pins west
+# Delay memories at the east (input) end of each lane band, pins west, one
+# above the other. Side by side, the nets of the eastern one crossed the
+# western one's pin edge and left it unroutable.
 set band_height [expr {$lanes_top / 2.0}]
 set port_depth 14.0
 foreach lane {0 1} {
@@ -69,9 +71,9 @@ foreach lane {0 1} {
   set short [lindex $short 0 1]
   lassign [master_size $long] long_w long_h
   lassign [master_size $short] short_w short_h
-  set x_short [expr {$east - $coef_w - $port_depth - $short_w}]
-  set x_long [expr {$x_short - $gap - $long_w}]
+  set x_delay [expr {$east - $coef_w - $port_depth - max($long_w, $short_w)}]
   set y_mid [expr {$band_height * ($lane + 0.5)}]
-  put_macro $long $x_long [expr {$y_mid - $long_h / 2.0}] R0
-  put_macro $short $x_short [expr {$y_mid - $short_h / 2.0}] R0
+  set y_low [expr {$y_mid - ($long_h + $gap + $short_h) / 2.0}]
+  put_macro $short $x_delay $y_low R0
+  put_macro $long $x_delay [expr {$y_low + $short_h + $gap}] R0
 }

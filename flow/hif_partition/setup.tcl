@@ -11,6 +11,14 @@ set outline_grid_y 2.16
 
 # macros and taps
 set macro_halo 2.0
+set pin_keepout 3.0
+# A memory's pin edge keeps strap_clearance from a window that starts at the
+# second strap of each M5 pair (strap_offset + k strap_pitch) and reaches
+# strap_pair_width past it
+set strap_offset 0.972
+set strap_pitch 5.4
+set strap_pair_width 0.312
+set strap_clearance 1.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -22,3 +30,38 @@ set pin_layers_horizontal M4
 set pin_layers_vertical M5
 set pin_distance_tracks 2
 set pin_pitch 0.096
+
+# scan
+set scan_chains 16
+set scan_clock_ports clk_core
+set scan_band_height 2.16
+set scan_domain_order clk_core
+set scan_out_buffer BUFx2_ASAP7_75t_R
+# scan_en tree: bin size (um) and buffer of each level
+set scan_enable_levels {6.0 BUFx4_ASAP7_75t_R 40.0 BUFx8_ASAP7_75t_R 200.0 BUFx12_ASAP7_75t_R}
+set scan_enable_port_fanout 8
+
+# clock tree
+set tree_blocks {}
+set memory_clock_pins {clk wclk rclk}
+set memory_clock_buffer BUFx8_ASAP7_75t_SL
+set memory_gate_master ICGx4_ASAP7_75t_R
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_max_slew 50
+set cts_max_skew 30
+set cts_extra_args {}
+set cts_setup_margin 10
+# hold inside the partition reads a few ps worse in the top's flat timing
+set cts_hold_margin 10
+set shift_hold_margin 10
+
+# routing
+set min_clock_layer M4
+set routing_adjustment 0.25
+set grt_setup_margin 5
+set grt_hold_margin 5
+set droute_end_iter 64
+set droute_time_limit 3600
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set netlist_skip_cells {FILLER* TAPCELL*}

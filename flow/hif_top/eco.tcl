@@ -1,1 +1,28 @@
-repair_timing -setup -setup_margin 0
+# Hold buffers from the estimated rounds sit on the spine's long write
+# paths, where extracted wires give hold to spare and setup misses. Those on
+# a path that misses setup go before the repair, which then pads hold again
+# where the extracted wires need it.
+if {$mode eq "func"} {
+  set late {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold[0-9]+$} $name] && [get_property [get_pins $name/Y] slack_max] < 0} {
+      lappend late $name
+    }
+  }
+  puts "eco: [llength $late] hold buffers on paths that miss setup"
+  if {[llength $late]} {
+    global_route -start_incremental
+    remove_buffers {*}$late
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter $droute_end_iter -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+# setup and hold on extracted wires, rerouted round by round; the shift
+# round mends only what misses, since its padding costs functional setup
+set hold_margin [expr {$mode eq "func" ? 2 : 0}]
+repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)]

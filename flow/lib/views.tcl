@@ -1,14 +1,18 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $flow_dir/$level/setup.tcl
 
-read_views
-read_db $build/placed.odb
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+read_views [list $corner]
+read_db $build/final.odb
 
-# abstract for the top
-write_abstract_lef -bloat_occupied_layers $build/abstract.lef
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract.lef
+}
 
-# The timing view is written from a copy of the constraints without the
-# input drivers, which would otherwise count into every arc of the view.
+# The view is written from a copy of the constraints without the input
+# drivers, which would otherwise count into every arc.
 set source [open $::env(SDC_FILE)]
 set copy [open $build/views.sdc w]
 foreach line [split [read $source] \n] {
@@ -18,8 +22,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc $build/views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $flow_dir/$level/clock.tcl
-estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow $build/${level}_slow.lib
+set ::clock_tree_built 1
+read_constraints $build/views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
+write_timing_model -corner $corner -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $flow_dir/$level/setup.tcl
+
+# Two corners, as in the repair stages: at_mean_arrival picks one reference
+# pin for all corners loaded, so a third moves the port budgets off what
+# the stages and sign-off (a corner a session) see.
+read_views {slow fast}
+read_db $build/eco.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# A cell that shares its name with a net makes the netlist unreadable for
+# Yosys, so such a cell takes a suffix.
+foreach inst [[block] getInsts] {
+  if {[[block] findNet [$inst getName]] ne "NULL"} {
+    puts "final: cell [$inst getName] renamed, a net has its name"
+    $inst rename [$inst getName]_cell
+  }
+}
+
+# fill, supplies and checks
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+set antenna_violations [check_antennas -report_file $build/final_antenna.rpt]
+detailed_route -check_only -output_drc $build/final_drc.rpt
+set report [open $build/final_drc.rpt]
+set drc_violations [regexp -all {violation type:} [read $report]]
+close $report
+write_stage final
+write_verilog -remove_cells $netlist_skip_cells $build/final.v
+
+# timing on extracted wires at both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
+report_stage final
+set clock_report_file $build/final_clock.rpt
+source $::env(FLOW_DIR)/../scripts/clock_report.tcl
+file delete $build/final_corners.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -corner $corner -format end -digits 1 >> $build/final_corners.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
+set metrics [open $build/final_metrics.txt a]
+puts $metrics "drc $drc_violations"
+puts $metrics "antenna $antenna_violations"
+close $metrics
