@@ -31,7 +31,7 @@ signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-hif_top: signoff-hif_partition
 
-$(addprefix signoff-,$(LEVELS)): signoff-%: place-% check-lists
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-% check-lists
 	$(SIGNOFF_RUN) signoff/$*.toml --out $(REPORTS)/$*
 
 # own checks

@@ -92,6 +92,7 @@ $(BUILD)/%/synth.v: $$(RTL_$$*) $$(call sdc_for,$$*) tools/synth.tcl
 
 # the top's cell count reads the partition's abstract
 $(BUILD)/hif_top/synth.v: $(PARTITION_VIEWS)
+$(BUILD)/hif_partition/synth.v: $(foreach m,$(filter fakeregfile_%,$(MACROS_hif_partition)),$(MACRO_VIEWS)/$(m).lef)
 
 # floorplan, scan flops, placement
 $(BUILD)/%/floorplan.def: $(BUILD)/%/synth.v $$(EXTRA_LEFS_$$*) $$(foreach m,$$(MACROS_$$*),$$(call macro_lef,$$(m))) \

@@ -3,8 +3,8 @@ design = "designs/hif_partition.json"
 patience = 2
 
 [vars]
-# the placed layout until routing lands, then final
-layout = "placed"
+# the routed layout; -D layout=placed judges the placement
+layout = "final"
 
 [files]
 synth = "build/hif_partition/synth.v"
@@ -51,10 +51,12 @@ model = ["models/hif_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/macros/fakeregfile_128x64.lef"
 model = ["models/hif_sram_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "build/macros/fakeregfile_64x64.lef"
 model = ["models/hif_sram_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
 
 [[macro]]
