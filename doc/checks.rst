@@ -60,10 +60,24 @@ images drained and the coefficient table words written.
 ``tests/activity/sram_enables.sv`` binds a counter into every memory macro,
 which counts the reads and writes at the macro's own clock inside the
 window (``ce_in`` with ``we_in`` for the single-port macros, ``ren_in`` and
-``wen_in`` for the register files). An unknown enable counts as enabled. The
-``workload`` and ``halfrate`` runs are counted from the release of the core
-reset to the end, and ``idle`` from 6.5 us, after the configuration, the
-table load and the run bit, to the end.
+``wen_in`` for the register files). An unknown enable counts as enabled.
+
+The window is set by plusargs. Without one it opens at the release of the
+core reset and closes at the end of the run.
+
+======================== ==========================================================================
+plusarg                  window
+======================== ==========================================================================
+``+from_sof=N``          opens at the Nth frame start that the design accepts
+``+to_sof=N``            closes there, which ends the run
+``+from_ns=T``           opens at T ns (``+to_ns=T`` closes)
+``+from_idle``           opens where the testbench starts its idle check (``+to_idle`` closes)
+``+saif=FILE``           dumps the toggles of the design from the opening
+======================== ==========================================================================
+
+The ``workload`` and ``halfrate`` runs are counted from the release of the
+core reset to the end, and ``idle`` from the start of the testbench's idle
+check, after the configuration and the run bit, to the end.
 
 Accesses
 ~~~~~~~~
@@ -121,21 +135,24 @@ testbench's pass line, and no assertion failure after the window opens.
 Power
 -----
 
-The netlists of both levels run the main testbench in a build with toggle
-counts (SAIF). The three workloads are measured in windows of the
-steady state:
+The netlists of both levels run the main testbench in a Verilator build
+that counts the toggles of every net of the two netlists (SAIF). The three
+workloads are measured in windows of the steady state:
 
-============ =============================================== ===============
+============ =============================================== =====================
 run          window                                          cycles
-============ =============================================== ===============
-workload     second to fifth frame start                     3 frames
-halfrate     first to third frame start                      72000
-idle         6.5 us to the end of the run                    about 7,500
-============ =============================================== ===============
+============ =============================================== =====================
+workload     second to fifth frame start, of five frames     3 x 17,509
+halfrate     first to third frame start                      72,000
+idle         the testbench's idle check                      8,000
+============ =============================================== =====================
 
 The toggle counts start when the window opens, while the simulator counts
 the time at each value from zero, so ``scripts/checks/saif_window.py`` sets
-the duration to the window and scales those times to it.
+the duration to the window and scales those times to it. The power tool
+takes a SAIF's activities for the pins of cells, not for nets, so
+``scripts/checks/saif_pins.py`` gives each net's activity to every cell pin
+on it, for the top and for each partition instance.
 ``scripts/checks/power.tcl`` reads each level's layout at the typical
 corner, with its extracted parasitics where it has them and otherwise with
 parasitics estimated from placement, and reports the power of each
@@ -159,10 +176,11 @@ SLVT cells and gated flops
 threshold flavour (the ``_L``, ``_R`` and ``_SL`` suffixes of ASAP7) and
 traces the clock pin of every flop back through buffers and inverters to an
 integrated clock gate. Tap, filler and decap cells and the macros are not
-counted. ``scripts/checks/vt_gating.py`` adds the top and four partitions.
-SLVT cells must be at most 35% of the cells, and at least 95% of the flops
-must be behind a clock gate, for each level and for the whole design. The
-floorplan check reports the gated share of each placed level as well.
+counted, while tie cells are. ``scripts/checks/vt_gating.py`` adds the top
+and four partitions. SLVT cells must be at most 35% of the cells, and at
+least 95% of the flops must be behind a clock gate, for each level and for
+the whole design. The floorplan check reports the gated share of each placed
+level as well.
 
 Scan chains
 -----------
@@ -185,3 +203,79 @@ inverter the stitching added.
 
 Results
 -------
+
+The figures below were taken on commit 9c89893 with the layouts of both
+levels at ``final`` (partition of 12:04, top of 12:18). Figures marked RTL
+come from the RTL, the others from the final netlists or layouts.
+
+========================= ======== =============================================================
+check                     result   figures
+========================= ======== =============================================================
+``check-fourstate``       pass     RTL and ``synth.v`` of both levels: no unknown control output
+                                   in the 800 cycles after the reset
+``check-sram-enables``    pass     RTL and final netlists: every macro at its accesses, exactly,
+                                   and no enabled cycle in the 8,189 cycles of idle
+``check-power``           see      Power results
+                          below
+``check-vt``              pass     SLVT 13.21% of the design's cells, 99.85% of flops gated
+``check-scan``            pass     72 chains shift at the top, lengths as below
+========================= ======== =============================================================
+
+Enables per frame (``workload``, four frames of one-frame sums, RTL and
+final netlists alike):
+
+==================== ============ ============ ============ ============
+macro                reads        accesses     writes       accesses
+==================== ============ ============ ============ ============
+fakeram7_256x256     12288        12288        12288        12288
+fakeram_256x128      16384        16384        4096         4096
+fakeram7_128x64      16384        16384        128          128
+fakeregfile_128x64   98304        98304        98304        98304
+fakeregfile_64x64    131072       131072       131072       131072
+==================== ============ ============ ============ ============
+
+The coefficient table's 128 writes are the one table load of the run, 512
+writes over four partitions. ``halfrate`` (three frames in one sum, one
+drain) gave 8192 sum bank reads a frame, the accumulation reads of its
+second and third frames and the drain, against the same accesses.
+
+Cells and flops of the final layouts:
+
+============== ======== ======== ======== ======== ========
+level          copies   cells    SLVT     flops    gated
+============== ======== ======== ======== ======== ========
+hif_partition  4        92,531   8.89%    19,167   99.95%
+hif_top        1        99,644   29.25%   12,473   99.25%
+design                  469,768  13.21%   89,141   99.85%
+============== ======== ======== ======== ======== ========
+
+Scan chains of the final netlists. Each partition chain holds one inversion
+beside its flops, as the layout's chain report counts, so its chains of
+1,198 flops invert and chain 0, of 1,197, does not. The top's own chains of
+1,559 flops invert and those of 1,558 do not.
+
+============================= ========= ===============
+chains                        count     flops
+============================= ========= ===============
+partition, own ports          16        1,197 to 1,198
+top, its own                  8         1,558 to 1,559
+top, through each partition   4 x 16    1,197 to 1,198
+============================= ========= ===============
+
+Failures seen
+~~~~~~~~~~~~~
+
+Each check was run once on a scratch copy with a fault put in, and failed:
+
+====================== =================================================== ===============================================
+check                  fault                                               report
+====================== =================================================== ===============================================
+``check-fourstate``    reset of ``sensor_ready`` removed in ``hif_ingest`` ``sensor_ready x`` from the end of the reset on
+``check-sram-enables`` coefficient read enabled for all of pass 3          800 table reads a frame over the accesses
+``check-sram-enables`` simulator missing                                   no window line in any of the three runs
+``check-power``        idle reports replaced by the workload's             idle at 100% of the workload
+``check-vt``           the partition's RVT cells renamed to SLVT           84.13% SLVT in the partition
+``check-vt``           a placed top older than the partition's abstract    no result for ``hif_top``
+``check-scan``         a partition flop's scan input moved two flops back  chain 4 of 1,196 flops, unbalanced
+``check-scan``         a partition flop's scan input tied low              chain 4 does not follow its input
+====================== =================================================== ===============================================

@@ -126,4 +126,6 @@ runs are named by their ``+test`` argument.
      - serious
      - The shift mode's SDC leaves ``scan_en`` free with both domains on the
        one test clock, so capture paths are timed for setup and hold.
-     - sign-off timing in the shift mode (from the first routed layout)
+     - sign-off slack in the shift mode: passes on the routed partition
+       (run part-6); at the top the capture hold from the request flop to the
+       first core synchronizer flop has 53 ps of slack on the placed layout

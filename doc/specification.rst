@@ -12,8 +12,8 @@ level, ``hif_top``, and four instances of one hardened partition,
 the pass sequencer, the image output, the AHB-Lite slave with its register
 file, and the MBIST controller. Each partition holds two FFT lanes, the
 coefficient table, detection and accumulation into its quarter of the image
-sum, and its own MBIST controller. Ports and registers are given in
-:doc:`interface`.
+sum, and its own MBIST controller. Ports and registers are given in the
+Interface chapter.
 
 Processing
 ----------

@@ -2,7 +2,7 @@ Verification plan
 =================
 
 The top-level testbench checks ``hif_top`` against the reference model in
-``model/``. The model is written from :doc:`specification` alone and computes
+``model/``. The model is written from the Specification chapter alone and computes
 the exact image, exponents, peaks and saturation counts of every frame that
 the bench sends. The bench compares what leaves the ports and what the
 registers report, and asserts the SRAM and TM rules inside the design's
