@@ -1,5 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
+include checks.mk
 
 .DEFAULT_GOAL := bench
 

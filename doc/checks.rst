@@ -204,9 +204,11 @@ inverter the stitching added.
 Results
 -------
 
-The figures below were taken on commit 9c89893 with the layouts of both
-levels at ``final`` (partition of 12:04, top of 12:18). Figures marked RTL
-come from the RTL, the others from the final netlists or layouts.
+The figures below were taken on commit 9c89893 with the final layouts of
+both levels. Figures marked RTL come from the RTL, the others from the final
+netlists or layouts. The power figures come from a simulation of the final
+netlists, measured on the final layouts of an engineering change later,
+which left the top's renumbered buffer nets without activity.
 
 ========================= ======== =============================================================
 check                     result   figures
@@ -215,11 +217,30 @@ check                     result   figures
                                    in the 800 cycles after the reset
 ``check-sram-enables``    pass     RTL and final netlists: every macro at its accesses, exactly,
                                    and no enabled cycle in the 8,189 cycles of idle
-``check-power``           see      Power results
-                          below
+``check-power``           fail     idle 1.3% and halfrate 32.6% of the workload's standard-cell
+                                   power, but 79.5% of the top's pins annotated (90% needed)
 ``check-vt``              pass     SLVT 13.21% of the design's cells, 99.85% of flops gated
 ``check-scan``            pass     72 chains shift at the top, lengths as below
 ========================= ======== =============================================================
+
+Standard-cell power at the typical corner, with the extracted parasitics
+(mW). The macro figures are estimates from the accesses and the SRAM power
+at one access a cycle.
+
+============ ========= ============ ========= =========== ============ ========
+run          cycles    partitions   top       cells       macros       ratio
+============ ========= ============ ========= =========== ============ ========
+workload     52,527    288.5        37.2      325.7       44.6         100%
+halfrate     72,000    97.9         8.2       106.2       19.9         32.6%
+idle         7,999     1.3          2.8       4.1         0.0          1.3%
+============ ========= ============ ========= =========== ============ ========
+
+Each partition drew 72.0 to 72.2 mW in the workload, of which 41.5 mW was
+sequential, and 0.32 mW in idle, where its root gate is closed. The top's
+idle power (2.8 mW) is mostly its clock (2.1 mW), the ungated trunk and the
+AHB domain. 99.3% of each partition's pins carried activity, and 79.5% of the
+top's. The check is to be run again once the top layout and the simulated
+netlist are the same.
 
 Enables per frame (``workload``, four frames of one-frame sums, RTL and
 final netlists alike):

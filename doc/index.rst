@@ -10,4 +10,5 @@ Dihing-HIF
    constraints
    floorplan
    verification
+   checks
    design_review
