@@ -1,0 +1,82 @@
+# Dihing-HIF
+
+Dihing-HIF is the holographic image former of a coherent imaging ladar. It
+takes 256x256 frames of 14-bit pixels from the sensor, crops and recenters the
+off-axis sideband of each frame's 2-D spectrum, applies apodization and
+Fresnel phase correction, transforms it back, and adds the intensity into a
+32-bit sum over 1 to 256 frames. The 128x128 summed image leaves on a stream.
+It is built in ASAP7 for a core clock of 1.41 GHz as one top level
+(`hif_top`, the transpose memory of sixteen SRAM banks, ingest, sequencer,
+AHB-Lite slave and MBIST) and four copies of one hardened partition
+(`hif_partition`, two FFT lanes, coefficient table, detection and a quarter of
+the image sum), 52 SRAMs in all.
+
+<img src="doc/images/hif_top_routed.png" width="240" alt="hif_top routed"> <img src="doc/images/hif_partition_routed.png" width="120" alt="hif_partition routed">
+
+The design is **not signed off**. Both levels are routed to GDS at full size.
+The partition meets timing at sign-off's slow and fast corners; the top still
+misses setup at the slow corner on its transpose banks' paths. The table
+below gives the state of each target, and `signoff/pending` lists every open
+sign-off item with its reason. The RTL is not frozen.
+
+## Targets
+
+Figures name the run that made them: `runs/` records the layout runs, the
+bench figures come from `signoff run --only design,bench` and the own checks
+from `make check-*` (results in the Checks chapter of `doc/`).
+
+| target | limit | measured | source |
+|---|---|---|---|
+| frame time, back to back | 18,000 cycles | 17,509 cycles | bench `+test=workload`, RTL |
+| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 ps; top -236 ps (open) | sign-off slack, runs part-6 and top-5 |
+| hold, all corners | 0 | partition +9.9 ps; top +10.3 ps | sign-off slack, runs part-6 and top-5 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6 and top-5 |
+| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` on runs part-6 and top-5 |
+| flops behind clock gates | at least 95% | 99.85% (partition 99.95%, top 99.25%) | `check-vt`, final layouts |
+| SLVT cells | at most 35% | 13.2% (partition 8.9%, top 29.3%) | `check-vt`, final layouts |
+| idle standard-cell power | at most 14% of sustained | 1.3% (4.1 of 325.7 mW) | `check-power`, final netlists (the check itself is open: see `signoff/pending`) |
+| half-rate standard-cell power | at most 62% of sustained | 32.6% | `check-power`, final netlists |
+| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists |
+| scan chains | 16 a partition, 8 at the top, balanced | 16 of 1,197 to 1,198 flops; 8 of 1,558 to 1,559 | `check-scan`, final netlists |
+| static IR drop | 0.4% partition, 2.0% top | not measured yet | needs a whole sign-off run |
+| sign-off | SIGNOFF PASS at both levels | not signed off | `signoff/pending` lists every open item |
+
+Macro power (44.6 mW sustained) rests on the SRAM power estimates of the
+specification and is kept apart from the standard-cell figures above.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `doc/` | the specification, interface, microarchitecture, constraints, floorplan, verification plan, checks and design review (reStructuredText) |
+| `rtl/` | SystemVerilog RTL: `common/` cells behind wrappers, `macros/` SRAM wrappers, `partition/`, `top/` |
+| `models/` | the project's own simulation models of the five SRAM macros and their fault package |
+| `model/` | the bit-exact reference model and frame generator |
+| `tb/` | the self-checking top-level testbench |
+| `tests/` | unit benches, the four-state bench, and `cases/` (generated and hand-written test cases) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | the layout flow: a Tcl library and setup, floorplan, power grid, placement, clock and ECO files per level |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration per level, the locked limits, and `pending` |
+| `tools/` | everything that names a particular tool: the make include, synthesis script, hooks and tool versions |
+| `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
+
+## Use
+
+The project needs the machine's sign-off command `signoff` (version 1.6d), the
+tools listed in `tools/README.rst`, Verilator 5, OpenROAD, KLayout and Python
+3 with NumPy.
+
+| command | what it does |
+|---|---|
+| `make cases` | regenerates the test cases from the reference model |
+| `make bench` | `signoff run --only design,bench` at both levels |
+| `make place` | synthesis, floorplan, scan flops and placement of both levels, partition first |
+| `make gds-hif_partition views gds-hif_top` | clock tree, routing, routed ECO and GDS, with the partition's views for the top |
+| `make check-fourstate check-sram-enables check-power check-vt check-scan` | the project's own checks |
+| `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
+| `make early` | the sign-off command's early checks on each level's placed layout |
+| `make signoff` | rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks |
+| `bash .ci/run` | what CI runs on every landing |
+
+Build outputs go to `build/`, which is never committed.
