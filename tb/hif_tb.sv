@@ -856,13 +856,14 @@ module hif_tb;
     reg_write(IRQ_ENABLE, 0);
   endtask
 
-  // MBIST clean, then with a stuck bit in a TM bank and in a lane delay memory
-  task automatic mbist_run(input int kind, input int word, input int bit_index, input logic [31:0] expected);
+  // MBIST clean, then with a stuck bit in each kind of macro
+  task automatic mbist_run(input int kind, input int word, input int bit_index, input int value,
+                           input logic [31:0] expected);
     logic [31:0] status;
     hif_sram_fault_pkg::fault_kind  = kind;
     hif_sram_fault_pkg::fault_word  = word;
     hif_sram_fault_pkg::fault_bit   = bit_index;
-    hif_sram_fault_pkg::fault_value = 1;
+    hif_sram_fault_pkg::fault_value = value;
     reg_write(CTRL, MBIST_START);
     reg_read(STATUS, status);
     if (!status[MBIST_BUSY]) fail($sformatf("MBIST not busy after its start: STATUS %08h", status));
@@ -881,14 +882,19 @@ module hif_tb;
   task automatic test_mbist();
     watchdog = 200000;
     reg_write(IRQ_ENABLE, IRQ_MBIST);
-    mbist_run(0, 0, 0, 32'h0);
+    mbist_run(0, 0, 0, 1, 32'h0);
     reg_expect(IRQ_STATUS, IRQ_MBIST, "IRQ_STATUS after MBIST", 32'h7);
     wait_core(20);
     if (irq !== 1'b1) fail("irq low after MBIST_DONE");
     reg_write(IRQ_STATUS, IRQ_MBIST);
-    mbist_run(1, 77, 200, 32'h420);
-    mbist_run(4, 100, 40, 32'h3E0);
-    mbist_run(0, 0, 0, 32'h0);
+
+    // each macro kind in turn, with stuck-at-0 and stuck-at-1 bits
+    mbist_run(1, 77, 200, 1, 32'h420);
+    mbist_run(2, 201, 97, 0, 32'h3E0);
+    mbist_run(3, 90, 50, 1, 32'h3E0);
+    mbist_run(4, 100, 40, 1, 32'h3E0);
+    mbist_run(5, 45, 61, 0, 32'h3E0);
+    mbist_run(0, 0, 0, 1, 32'h0);
     loaded_table = -1;
     reg_write(IRQ_ENABLE, 0);
     run_case(case_or("bfp_jump"));

@@ -47,9 +47,9 @@ detailed_placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
   -max_slew $cts_max_slew -max_skew $cts_max_skew {*}$cts_extra_args
 
-# leaf buffers of a branch: buffers that drive registers
-proc leaf_buffers {net} {
-  set leaves {}
+# buffers of a branch, each with its depth in the tree
+proc tree_buffers {net} {
+  set found {}
   set queue [list $net]
   while {[llength $queue]} {
     set net [lindex $queue 0]
@@ -62,34 +62,57 @@ proc leaf_buffers {net} {
       if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      set out [[$inst findITerm Y] getNet]
-      lappend queue $out
-      foreach load [$out getITerms] {
-        if {[$load isInputSignal] && [scan_flop [$load getInst]]} {
-          lappend leaves $inst
-          break
-        }
-      }
+      lappend found $inst
+      lappend queue [[$inst findITerm Y] getNet]
     }
   }
-  return $leaves
+  return $found
 }
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the
-# input of the nearest leaf buffer of its branch, so that it is clocked
-# with the registers around it.
+proc drives_registers {buffer} {
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal] && [scan_flop [$load getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}]
+}
+
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Each memory gets a buffer of its own beside its clock pin, first fed from
+# the input of the leaf buffer nearest the pin
+set memory_buffers {}
 set count 0
 foreach pair $memory_clocks {
   lassign $pair iterm net
   set memory [$iterm getInst]
-  lassign [inst_center $memory] x y
+  set pin_box [$iterm getBBox]
+  set x [um [$pin_box xMin]]
+  set y [um [$pin_box yMin]]
+  set candidates {}
   set source $net
   set best_distance Inf
-  foreach leaf [leaf_buffers $net] {
-    lassign [inst_center $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set source [[$leaf findITerm A] getNet]
+  foreach buffer [tree_buffers $net] {
+    lassign [inst_center $buffer] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance <= $memory_clock_reach} {
+      lappend candidates $buffer
+    }
+    if {[drives_registers $buffer] && $distance < $best_distance} {
+      set source [[$buffer findITerm A] getNet]
       set best_distance $distance
     }
   }
@@ -100,11 +123,84 @@ foreach pair $memory_clocks {
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $clock_net
   $iterm connect $clock_net
-  set pin_box [$iterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  puts [format "clock: %s/%s by %s_buf from %s" [$memory getName] [[$iterm getMTerm] getName] $name [$source getName]]
+  lappend memory_buffers [list $iterm $buffer $candidates]
   incr count
+}
+detailed_placement
+
+# Then each is moved to the tree net whose arrival, plus the buffer, comes
+# closest to the median clock arrival of the registers that launch into and
+# capture from the memory. Hung on the nearest leaf's input alone, the banks
+# were clocked 150 ps after those registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+  lassign $entry iterm buffer candidates
+  set memory [$iterm getInst]
+  set memory_name [$memory getName]
+  set clock_pin $memory_name/[[$iterm getMTerm] getName]
+  set inputs {}
+  set outputs {}
+  foreach mterm [[$memory getMaster] getMTerms] {
+    set pin_name $memory_name/[$mterm getName]
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $memory_clock_pins} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend inputs $pin_name
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs $pin_name
+    }
+  }
+  set registers {}
+  if {[llength $inputs]} {
+    set registers [get_fanin -to [get_pins $inputs] -flat -startpoints_only -only_cells]
+  }
+  if {[llength $outputs]} {
+    lappend registers {*}[get_fanout -from [get_pins $outputs] -flat -endpoints_only -only_cells]
+  }
+  set arrivals {}
+  foreach cell $registers {
+    set arrival [pin_arrival [get_full_name $cell]/CLK]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set source_net [[$buffer findITerm A] getNet]
+  set before [pin_arrival $clock_pin]
+  if {![llength $arrivals] || $before eq ""} {
+    puts "clock: $clock_pin stays on [$source_net getName], no register arrivals"
+    continue
+  }
+  set target [median $arrivals]
+  set buffer_delay [expr {$before - [pin_arrival [$buffer getName]/A]}]
+  set best_net $source_net
+  set best_error [expr {abs($before - $target)}]
+  foreach candidate $candidates {
+    set arrival [pin_arrival [$candidate getName]/A]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival + $buffer_delay - $target)}]
+    if {$error < $best_error} {
+      set best_net [[$candidate findITerm A] getNet]
+      set best_error $error
+    }
+  }
+  if {$best_net ne $source_net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best_net
+  }
+  puts [format "clock: %s by %s from %s, registers %d at median %.1f, pin was %.1f" \
+    $clock_pin [$buffer getName] [$best_net getName] [llength $arrivals] $target $before]
+}
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+  lassign $entry iterm buffer
+  set clock_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  puts [format "clock: %s now %.1f" $clock_pin [pin_arrival $clock_pin]]
 }
 detailed_placement
 

@@ -11,7 +11,7 @@ AHB-Lite slave and MBIST) and four copies of one hardened partition
 (`hif_partition`, two FFT lanes, coefficient table, detection and a quarter of
 the image sum), 52 SRAMs in all.
 
-<img src="doc/images/hif_top_routed.png" width="240" alt="hif_top routed"> <img src="doc/images/hif_partition_routed.png" width="120" alt="hif_partition routed">
+<img src="doc/images/hif_top_routed.png" width="240" alt="hif_top, routed, with its four partitions and the transpose memory spine">
 
 The design is **not signed off**. Both levels are routed to GDS at full size.
 The partition meets timing at sign-off's slow and fast corners; the top still
