@@ -274,20 +274,25 @@ Schedule
 Each pass ends with a flush. The partitions feed their lanes flush samples (in
 the pass's transform size) until every real output has left the lanes, then
 report the pass done. The next pass starts once all partitions report done
-and the last write has reached the TM. The table below gives the estimated
-cycles. Measured figures replace them once the sustained workload runs.
+and the last write has reached the TM.
 
-===== ===================== =============================================================
-pass  input cycles          gap before the next pass (estimate)
-===== ===================== =============================================================
-1     8192                  flush of a 256-point transform, deskew and queue, about 300
-2     4096                  flush of a 256-point transform and deskew, about 290
-3     2048                  flush of a 128-point transform, about 160
-4     2048                  overlaps the next frame's first row group, about 100 net
-===== ===================== =============================================================
+A lane releases its last real output 30 samples after the last input of a
+256-point transform's second half, so a flush takes N + 30 samples, and the
+gaps below follow from it with the deskew and the TM write pipeline. The
+frame total was measured by the bench's sustained workload (frame start to
+frame start on the RTL); the gaps are derived, not measured one by one.
 
-This gives about 17,300 cycles a frame back to back, against the limit of
-18,000.
+===== ===================== ============================================= ============
+pass  input cycles          gap before the next pass                      source
+===== ===================== ============================================= ============
+1     8192                  flush of 286, deskew 14, write queue, ~310    derived
+2     4096                  flush of 286, deskew 7, ~300                  derived
+3     2048                  flush of 158, ~165                            derived
+4     2048                  overlaps the next frame's first row group     derived
+total                       17,509 cycles a frame                         measured
+===== ===================== ============================================= ============
+
+The limit is 18,000 cycles, so 491 cycles (2.7%) remain.
 
 Control
 -------
