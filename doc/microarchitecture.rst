@@ -94,10 +94,13 @@ variable          meaning
 ``fault_word``    word address
 ``fault_bit``     bit
 ``fault_value``   the value that the bit reads as
+``fault_scope``   a part of an instance path; empty selects every macro of the kind
 ================= ========================================================================
 
-All four are ``int`` with the value 0 at time 0. A model of the named kind
-returns the bit at ``fault_value`` on every read of ``fault_word``.
+The first four are ``int`` with the value 0 at time 0, and ``fault_scope`` is
+an empty string. A model of the named kind whose instance path contains
+``fault_scope`` returns the bit at ``fault_value`` on every read of
+``fault_word``.
 
 Core register bus
 -----------------

@@ -16,7 +16,7 @@ module fakeram7_256x256 (
       mem[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= 256'(fault_read(KIND_FAKERAM7_256X256, int'(addr_in), 256'(mem[addr_in])));
+      rd_out <= 256'(fault_read(KIND_FAKERAM7_256X256, int'(addr_in), 256'(mem[addr_in]), (fault_kind == KIND_FAKERAM7_256X256) ? $sformatf("%m") : ""));
     end
   end
 

@@ -16,7 +16,7 @@ module fakeram_256x128 (
       mem[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= 128'(fault_read(KIND_FAKERAM_256X128, int'(addr_in), 256'(mem[addr_in])));
+      rd_out <= 128'(fault_read(KIND_FAKERAM_256X128, int'(addr_in), 256'(mem[addr_in]), (fault_kind == KIND_FAKERAM_256X128) ? $sformatf("%m") : ""));
     end
   end
 

@@ -22,7 +22,7 @@ module fakeregfile_128x64 (
 
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= 64'(fault_read(KIND_FAKEREGFILE_128X64, int'(raddr_in), 256'(mem[raddr_in])));
+      rdata_out <= 64'(fault_read(KIND_FAKEREGFILE_128X64, int'(raddr_in), 256'(mem[raddr_in]), (fault_kind == KIND_FAKEREGFILE_128X64) ? $sformatf("%m") : ""));
     end
   end
 
