@@ -293,11 +293,16 @@ placement, so the tree starts at the gate.
 Memory clock pins are taken off the clock nets before the tree is built, since
 the tree builder would otherwise put them on a tree of their own that clocks
 them far from their registers. Afterwards each memory gets a BUFx8 beside its
-clock pin, fed from the input of the nearest leaf buffer of its own branch, so
-it is clocked with the registers around it. A clock gate that drives memories
-directly (the partition's sum-bank gate) is made ICGx4 first. At the top the
-partitions stay sinks of the tree, which balances them by the insertion delay
-in their timing views.
+clock pin, first fed from the input of the leaf buffer nearest the pin. The
+registers that launch into the memory or capture from it are then traced
+through the logic (807 per transpose bank at the top), and the buffer is
+moved to the tree net that brings the memory's clock closest to their median
+arrival. Candidates are the buffers of the memory's own ungated branch within
+60 um of its clock pin (``memory_clock_reach``), and the six best by arrival
+are timed in place, so that the wire to each counts. A clock gate that drives
+memories directly (the partition's sum-bank gate) is made ICGx4 first. At the
+top the partitions stay sinks of the tree, which balances them by the
+insertion delay in their timing views.
 
 Once the tree stands, ``::clock_tree_built`` is set and the constraints are
 read again, so the port budgets count from the tree's mean arrival. Setup and

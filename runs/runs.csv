@@ -10,3 +10,4 @@ part-5,hif_partition,cts,-10.6,-94.8,-27.4,not routed,not routed,14584.7
 part-6,hif_partition,routed,6.8,0.0,9.9,0,0,14613.1
 top-4,hif_top,placed,-65.9,-1116.7,50.7,not kept,not routed,10407.7
 top-5,hif_top,routed,-236.2,-29440.0,10.3,0,0,12830.8
+top-6,hif_top,routed,-494.1,-5659.0,10.7,0,0,12847.7

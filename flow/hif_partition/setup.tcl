@@ -45,8 +45,10 @@ set scan_enable_port_fanout 8
 set tree_blocks {}
 set memory_clock_pins {clk wclk rclk}
 set memory_clock_buffer BUFx8_ASAP7_75t_SL
-# reach (um) from a memory's clock pin to the tree buffers it may hang from
-set memory_clock_reach 40.0
+# reach (um) from a memory's clock pin to the tree buffers it may hang
+# from, and how many of them are timed in place
+set memory_clock_reach 60.0
+set memory_clock_trials 6
 set memory_gate_master ICGx4_ASAP7_75t_R
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}

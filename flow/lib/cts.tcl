@@ -47,7 +47,7 @@ detailed_placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -no_inverters \
   -max_slew $cts_max_slew -max_skew $cts_max_skew {*}$cts_extra_args
 
-# buffers of a branch, each with its depth in the tree
+# buffers of a branch
 proc tree_buffers {net} {
   set found {}
   set queue [list $net]
@@ -98,7 +98,6 @@ set memory_buffers {}
 set count 0
 foreach pair $memory_clocks {
   lassign $pair iterm net
-  set memory [$iterm getInst]
   set pin_box [$iterm getBBox]
   set x [um [$pin_box xMin]]
   set y [um [$pin_box yMin]]
@@ -130,10 +129,11 @@ foreach pair $memory_clocks {
 }
 detailed_placement
 
-# Then each is moved to the tree net whose arrival, plus the buffer, comes
-# closest to the median clock arrival of the registers that launch into and
-# capture from the memory. Hung on the nearest leaf's input alone, the banks
-# were clocked 150 ps after those registers.
+# Each buffer then moves to the tree net that brings the memory closest to
+# the median clock arrival of the registers launching into and capturing
+# from it. On the nearest leaf's input alone, the banks on the outline were
+# clocked up to 70 ps after those registers. Only buffers of the memory's
+# own ungated branch are candidates.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 foreach entry $memory_buffers {
@@ -144,14 +144,13 @@ foreach entry $memory_buffers {
   set inputs {}
   set outputs {}
   foreach mterm [[$memory getMaster] getMTerms] {
-    set pin_name $memory_name/[$mterm getName]
     if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in $memory_clock_pins} {
       continue
     }
     if {[$mterm getIoType] eq "INPUT"} {
-      lappend inputs $pin_name
+      lappend inputs $memory_name/[$mterm getName]
     } elseif {[$mterm getIoType] eq "OUTPUT"} {
-      lappend outputs $pin_name
+      lappend outputs $memory_name/[$mterm getName]
     }
   }
   set registers {}
@@ -175,32 +174,46 @@ foreach entry $memory_buffers {
     continue
   }
   set target [median $arrivals]
+
+  # rank the candidates by arrival, then time the best few in place so that
+  # the wire to each counts too
   set buffer_delay [expr {$before - [pin_arrival [$buffer getName]/A]}]
-  set best_net $source_net
-  set best_error [expr {abs($before - $target)}]
+  set ranked {}
   foreach candidate $candidates {
     set arrival [pin_arrival [$candidate getName]/A]
-    if {$arrival eq ""} {
+    if {$arrival ne ""} {
+      lappend ranked [list [expr {abs($arrival + $buffer_delay - $target)}] [[$candidate findITerm A] getNet]]
+    }
+  }
+  set best_net $source_net
+  set best_error [expr {abs($before - $target)}]
+  set tried {}
+  foreach pair [lsort -real -index 0 $ranked] {
+    set trial_net [lindex $pair 1]
+    if {[llength $tried] >= $memory_clock_trials || [lindex $pair 0] >= $best_error} {
+      break
+    }
+    if {$trial_net eq $source_net || $trial_net in $tried} {
       continue
     }
-    set error [expr {abs($arrival + $buffer_delay - $target)}]
+    lappend tried $trial_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $trial_net
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival $clock_pin] - $target)}]
     if {$error < $best_error} {
-      set best_net [[$candidate findITerm A] getNet]
+      set best_net $trial_net
       set best_error $error
     }
   }
-  if {$best_net ne $source_net} {
+  if {[[$buffer findITerm A] getNet] ne $best_net} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best_net
+    estimate_parasitics -placement
   }
-  puts [format "clock: %s by %s from %s, registers %d at median %.1f, pin was %.1f" \
-    $clock_pin [$buffer getName] [$best_net getName] [llength $arrivals] $target $before]
-}
-estimate_parasitics -placement
-foreach entry $memory_buffers {
-  lassign $entry iterm buffer
-  set clock_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  puts [format "clock: %s now %.1f" $clock_pin [pin_arrival $clock_pin]]
+  puts [format "clock: %s by %s from %s, registers %d at median %.1f, pin %.1f, was %.1f" \
+    $clock_pin [$buffer getName] [$best_net getName] [llength $arrivals] $target \
+    [pin_arrival $clock_pin] $before]
 }
 detailed_placement
 
