@@ -858,8 +858,11 @@ module hif_tb;
 
   // MBIST clean, then with a stuck bit in each kind of macro
   task automatic mbist_run(input int kind, input int word, input int bit_index, input int value,
-                           input logic [31:0] expected);
+                           input logic [31:0] expected, input string scope = "");
     logic [31:0] status;
+    string       fault;
+    fault = (scope.len() == 0) ? $sformatf("%0d", kind) : $sformatf("%0d in %s", kind, scope);
+    hif_sram_fault_pkg::fault_scope = scope;
     hif_sram_fault_pkg::fault_kind  = kind;
     hif_sram_fault_pkg::fault_word  = word;
     hif_sram_fault_pkg::fault_bit   = bit_index;
@@ -873,10 +876,11 @@ module hif_tb;
     wait_status(32'h18, 32'h10, 300000, "MBIST did not finish");
     reg_read(STATUS, status);
     if (status[10:5] !== expected[10:5])
-      fail($sformatf("MBIST with fault kind %0d: STATUS %08h, expected fail bits %03b_%04b_%b", kind, status,
+      fail($sformatf("MBIST with fault kind %s: STATUS %08h, expected fail bits %03b_%04b_%b", fault, status,
                      expected[10], expected[9:6], expected[5]));
-    else note($sformatf("MBIST with fault kind %0d: STATUS %08h", kind, status));
-    hif_sram_fault_pkg::fault_kind = 0;
+    else note($sformatf("MBIST with fault kind %s: STATUS %08h", fault, status));
+    hif_sram_fault_pkg::fault_kind  = 0;
+    hif_sram_fault_pkg::fault_scope = "";
   endtask
 
   task automatic test_mbist();
@@ -893,6 +897,10 @@ module hif_tb;
     mbist_run(2, 201, 97, 0, 32'h3E0);
     mbist_run(3, 90, 50, 1, 32'h3E0);
     mbist_run(4, 100, 40, 1, 32'h3E0);
+
+    // one delay memory alone, so that the other lane's compare cannot cover for its own
+    mbist_run(4, 17, 3, 0, 32'h060, "u_partition_0.g_lane[1].u_lane.u_a1.g_ram_128.u_ram");
+
     mbist_run(5, 45, 61, 0, 32'h3E0);
     mbist_run(0, 0, 0, 1, 32'h0);
     loaded_table = -1;

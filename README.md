@@ -14,8 +14,9 @@ the image sum), 52 SRAMs in all.
 <img src="doc/images/hif_top_routed.png" width="240" alt="hif_top, routed, with its four partitions and the transpose memory spine">
 
 The design is **not signed off**. Both levels are routed to GDS at full size.
-The partition meets timing at sign-off's slow and fast corners; the top still
-misses setup at the slow corner on its transpose banks' paths. The table
+The partition passes sign-off's timing, electrical, routing, DRC, LVS and
+clock checks; the top still misses setup at the slow corner on its transpose
+memory paths and scan ports. The table
 below gives the state of each target, and `signoff/pending` lists every open
 sign-off item with its reason. The RTL is not frozen.
 
@@ -28,9 +29,10 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | target | limit | measured | source |
 |---|---|---|---|
 | frame time, back to back | 18,000 cycles | 17,509 cycles | bench `+test=workload`, RTL |
-| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 ps; top -236 ps (open) | sign-off slack, runs part-6 and top-5 |
-| hold, all corners | 0 | partition +9.9 ps; top +10.3 ps | sign-off slack, runs part-6 and top-5 |
-| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6 and top-5 |
+| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 ps; top -107 ps inside, -494 ps on scan ports (open) | sign-off slack, runs part-6 and top-6 |
+| hold, all corners | 0 | partition +9.9 ps; top +10.7 ps | sign-off slack, runs part-6 and top-6 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6 and top-6 |
+| partition DRC, LVS, clocks, routing, electrical | pass | pass | sign-off by group on run part-6 |
 | equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` on runs part-6 and top-5 |
 | flops behind clock gates | at least 95% | 99.85% (partition 99.95%, top 99.25%) | `check-vt`, final layouts |
 | SLVT cells | at most 35% | 13.2% (partition 8.9%, top 29.3%) | `check-vt`, final layouts |
