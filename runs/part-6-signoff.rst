@@ -26,3 +26,22 @@ on their typical-only views with a 10% derate, and is marked as an estimate.
 
 Not run in this record: the whole run (gate-level simulation, IR drop and
 the record of figures), which waits for a machine free of other layout work.
+
+Power and IR drop were judged afterwards on the same layout::
+
+  PASS  power        3 of 3 items passed
+        note: the power of fakeregfile_128x64, fakeregfile_64x64, fakeram_256x128, fakeram7_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  ir           0 of 2 items passed
+        fail drop/VDD: 1.4334 % (at most 0.4), 10 mV at g_lane[1].u_lane.u_a2.g_ram_64.u_ram.u_ram (84.964, 98.16)
+        fail drop/VSS: 1.357 % (at most 0.4), 9.5 mV at g_lane[0].u_lane.u_a2.g_ram_64.u_ram.u_ram (84.964, 18.24)
+  figures: power_mw=123.66
+
+The drop is worst at the 64-word delay memories in the middle of the
+outline, fed over the M6 pin shapes alone. The partition's share of the drop
+is 0.4%, so its grid needs denser M5 and M6 straps over the lane bands before
+the next run. The figure rests on the SRAM power estimates.
+
+A fresh build of the same flow (as CI makes it) gave the same slack within
+1 ps (setup +5.8 ps, hold +7.6 ps), but its electrical check found two ports
+without a buffer (``scan_in[0]`` and ``tm_rd_lane[1]``), which the build of
+this run had. That is listed as open until the step that drops them is found.
