@@ -40,7 +40,7 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | half-rate standard-cell power | at most 62% of sustained | 32.6% | `check-power`, final netlists |
 | SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists |
 | scan chains | 16 a partition, 8 at the top, balanced | 16 of 1,197 to 1,198 flops; 8 of 1,558 to 1,559 | `check-scan`, final netlists |
-| static IR drop | 0.4% partition, 2.0% top | not measured yet | needs a whole sign-off run |
+| static IR drop | 0.4% partition, 2.0% top | partition 1.43% on VDD, 1.36% on VSS (estimate, open); top not measured | sign-off `ir` on run part-6 |
 | sign-off | SIGNOFF PASS at both levels | not signed off | `signoff/pending` lists every open item |
 
 Macro power (44.6 mW sustained) rests on the SRAM power estimates of the
