@@ -29,9 +29,9 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | target | limit | measured | source |
 |---|---|---|---|
 | frame time, back to back | 18,000 cycles | 17,509 cycles | bench `+test=workload`, RTL |
-| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 ps; top -107 ps inside, -494 ps on scan ports (open) | sign-off slack, runs part-6 and top-6 |
-| hold, all corners | 0 | partition +9.9 ps; top +10.7 ps | sign-off slack, runs part-6 and top-6 |
-| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6 and top-6 |
+| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 and +5.8 ps; top -107 to -173 ps inside, -186 to -494 ps on scan ports (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
+| hold, all corners | 0 | partition +9.9 and +7.6 ps; top +10.7 and -1.1 ps (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6, part-7, top-6, top-7 |
 | partition DRC, LVS, clocks, routing, electrical | pass | pass | sign-off by group on run part-6 |
 | equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` on runs part-6 and top-5 |
 | flops behind clock gates | at least 95% | 99.85% (partition 99.95%, top 99.25%) | `check-vt`, final layouts |
