@@ -5,7 +5,7 @@ module hif_tm_bank (
   input  logic [7:0]   addr,
   input  logic [255:0] wdata,
   output logic [255:0] rdata,
-  input  logic         bist_active,
+  input  logic [3:0]   bist_active,
   input  logic         bist_ce,
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
@@ -24,10 +24,15 @@ module hif_tm_bank (
   logic [15:0]  slice_error;
 
   // test port select
-  assign macro_ce    = bist_active ? bist_ce : ce;
-  assign macro_we    = bist_active ? bist_we : we;
-  assign macro_addr  = bist_active ? bist_addr : addr;
-  assign macro_wdata = bist_active ? {256{bist_data}} : wdata;
+  // The select comes in four equal copies, one for each quarter of the
+  // word, so that no single flop drives all the data pins.
+  assign macro_ce   = bist_active[0] ? bist_ce : ce;
+  assign macro_we   = bist_active[0] ? bist_we : we;
+  assign macro_addr = bist_active[0] ? bist_addr : addr;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign macro_wdata[64*q +: 64] = bist_active[q] ? {64{bist_data}} : wdata[64*q +: 64];
+  end
 
   fakeram7_256x256 u_ram (
     .clk     (clk),
@@ -44,7 +49,7 @@ module hif_tm_bank (
   // bank's clock can arrive late beside its registers, so sixteen slice
   // results are registered before the last OR.
   always_ff @(posedge clk) begin
-    check_pending <= bist_active && bist_ce && !bist_we && bist_check;
+    check_pending <= bist_active[0] && bist_ce && !bist_we && bist_check;
     check_data    <= bist_data;
     slice_pending <= check_pending;
     for (int slice = 0; slice < 16; slice++) begin

@@ -238,8 +238,11 @@ module hif_image_out (
   end
 
   // output register with skid buffer
-  // image_ready only reaches clock enables and control flops. The data
-  // select depends on the skid alone, because a pop never meets a full skid.
+  // image_ready reaches data inputs and control flops only. The clocks of
+  // the output and skid registers open on registered state, and a load is
+  // chosen at their data inputs, so that the pin's late arrival is not
+  // spent against a clock gate's early clock. The data select depends on
+  // the skid alone, because a pop never meets a full skid.
   assign pop         = (count != 4'd0) && !skid_valid;
   assign take        = image_valid && image_ready;
   assign output_free = !image_valid || image_ready;
@@ -248,7 +251,7 @@ module hif_image_out (
 
   hif_clock_gate u_gate_output (
     .clk         (clk),
-    .enable      (load_output || reset),
+    .enable      (pop || skid_valid || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_output)
   );
@@ -261,7 +264,9 @@ module hif_image_out (
     logic [SIZE-1:0] slice_q;
 
     always_ff @(posedge clk_output) begin
-      if (skid_select[s]) begin
+      if (!output_free) begin
+        slice_q <= slice_q;
+      end else if (skid_select[s]) begin
         slice_q <= skid[LOW +: SIZE];
       end else begin
         slice_q <= head[LOW +: SIZE];
@@ -275,13 +280,15 @@ module hif_image_out (
 
   hif_clock_gate u_gate_skid (
     .clk         (clk),
-    .enable      (load_skid || reset),
+    .enable      ((pop && image_valid) || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_skid)
   );
 
   always_ff @(posedge clk_skid) begin
-    skid <= head;
+    if (!image_ready) begin
+      skid <= head;
+    end
   end
 
   // image_valid leaves from this flop. It also clears on the synchronized

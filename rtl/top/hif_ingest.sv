@@ -83,16 +83,21 @@ module hif_ingest (
   // port registers
   // The beat is registered straight from the pins and pushed one cycle
   // later, once the registered copy of sensor_ready shows it was taken.
+  // The clock opens on registered state and sensor_valid picks the load at
+  // the data inputs, because the pin arrives too late for a clock gate.
   hif_clock_gate u_gate_port (
     .clk         (clk),
-    .enable      (sensor_valid || reset),
+    .enable      (sensor_ready || port_valid || reset),
     .test_enable (test_enable),
     .gated_clk   (clk_port)
   );
 
   always_ff @(posedge clk_port) begin
-    port_sof  <= sensor_sof;
-    port_data <= sensor_data;
+    port_valid <= sensor_valid;
+    if (sensor_valid) begin
+      port_sof  <= sensor_sof;
+      port_data <= sensor_data;
+    end
   end
 
   // pixel format check, the lanes use the low 14 bits only
@@ -142,8 +147,8 @@ module hif_ingest (
   assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checked) !(push && !head_load && (count == 3'(DEPTH))))
     else $error("ingest fifo overflow");
 
-  assign control_enable = sensor_valid || port_valid || (count != 3'd0) || head_valid || word_full || group_done || abort
-                       || (ready_next != sensor_ready) || !rst_sync_n;
+  assign control_enable = port_valid || (count != 3'd0) || head_valid || word_full || group_done || abort
+                       || (ready_next != sensor_ready) || (port_ready != sensor_ready) || !rst_sync_n;
 
   hif_clock_gate u_gate_control (
     .clk         (clk),
@@ -151,10 +156,6 @@ module hif_ingest (
     .test_enable (test_enable),
     .gated_clk   (clk_control)
   );
-
-  always_ff @(posedge clk_control) begin
-    port_valid <= sensor_valid;
-  end
 
   // sensor_ready leaves from this flop. It also clears on the synchronized
   // reset itself, so it is low from the first edge of a core reset.

@@ -1,6 +1,6 @@
 module hif_mbist #(
   parameter int ADDR_WIDTH = 8,
-  parameter int BANKS = 16,
+  parameter int ERROR_INPUTS = 4,
   parameter int PARTITIONS = 4
 ) (
   input  logic                  clk,
@@ -8,13 +8,13 @@ module hif_mbist #(
   input  logic                  test_enable,
   input  logic                  start,
 
-  output logic                  bist_active,
-  output logic                  bist_ce,
-  output logic                  bist_we,
-  output logic [ADDR_WIDTH-1:0] bist_addr,
-  output logic                  bist_data,
-  output logic                  bist_check,
-  input  logic [BANKS-1:0]      bist_error,
+  output logic                    bist_active,
+  output logic                    bist_ce,
+  output logic                    bist_we,
+  output logic [ADDR_WIDTH-1:0]   bist_addr,
+  output logic                    bist_data,
+  output logic                    bist_check,
+  input  logic [ERROR_INPUTS-1:0] bist_error,
 
   output logic                  part_mbist_start,
   input  logic [PARTITIONS-1:0] part_mbist_done,

@@ -36,7 +36,7 @@ module hif_tm (
   input  logic [7:0]    bist_addr,
   input  logic          bist_data,
   input  logic          bist_check,
-  output logic [15:0]   bist_error
+  output logic [3:0]    bist_error
 );
 
   logic checked = 1'b0;
@@ -57,26 +57,23 @@ module hif_tm (
   logic [15:0]  bank_access;
 
   logic [15:0]  bank_ce;
+  logic         bank_any;
   logic [15:0]  bank_we;
-  logic [15:0]  bank_raw;
   logic [7:0]   bank_addr [16];
+  logic [255:0] bank_wdata [16];
   logic [255:0] bank_rdata [16];
+  logic [15:0]  bank_error;
   logic [255:0] group_word [4];
-  logic [255:0] queue_word;
-  logic [255:0] raw_word;
-  logic         clk_queue_word;
-  logic         clk_raw_word;
 
   logic         tag1_valid;
   logic [15:0]  tag1_bank;
   logic [2:0]   tag1_lane;
   logic         tag1_all;
   logic         tag2_valid;
-  logic [15:0]  tag2_bank;
   logic [2:0]   tag2_lane;
   logic         tag2_all;
   logic         tag3_valid;
-  logic [3:0]   tag3_group;
+  logic [7:0]   tag3_group [4];
   logic [2:0]   tag3_lane;
   logic         tag3_all;
   logic [3:0]   tag3_part;
@@ -139,7 +136,7 @@ module hif_tm (
     else $error("tm access during mbist");
 
   // bank requests
-  assign control_enable = rd_valid || queue_valid || raw_valid || (|bank_ce)
+  assign control_enable = rd_valid || queue_valid || raw_valid || bank_any
                        || tag1_valid || tag2_valid || tag3_valid || (|part_rd_valid);
 
   hif_clock_gate u_gate_control (
@@ -149,11 +146,15 @@ module hif_tm (
     .gated_clk   (clk_control)
   );
 
+  // bank_any stands in for the OR of the sixteen bank enables, which lie
+  // along the whole spine, in the control clock's enable
   always_ff @(posedge clk_control) begin
     if (reset) begin
-      bank_ce <= '0;
+      bank_ce  <= '0;
+      bank_any <= 1'b0;
     end else begin
-      bank_ce <= bank_access;
+      bank_ce  <= bank_access;
+      bank_any <= |bank_access;
     end
   end
 
@@ -176,22 +177,22 @@ module hif_tm (
   end
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
-    logic clk_request;
-    logic bank_bist_active;
+    logic [3:0] bank_bist_active;
     logic bank_bist_ce;
     logic bank_bist_we;
     logic bank_bist_check;
     logic bank_bist_data;
     logic [7:0] bank_bist_addr;
 
+    // one copy of the test select for each quarter of the word
     always_ff @(posedge clk_bist) begin
       if (reset) begin
-        bank_bist_active <= 1'b0;
+        bank_bist_active <= '0;
         bank_bist_ce     <= 1'b0;
         bank_bist_we     <= 1'b0;
         bank_bist_check  <= 1'b0;
       end else begin
-        bank_bist_active <= bist_active;
+        bank_bist_active <= {4{bist_active}};
         bank_bist_ce     <= bist_ce;
         bank_bist_we     <= bist_we;
         bank_bist_check  <= bist_check;
@@ -203,39 +204,47 @@ module hif_tm (
       bank_bist_addr <= bist_addr;
     end
 
-    hif_clock_gate u_gate_request (
-      .clk         (clk),
-      .enable      (bank_access[b] || reset),
-      .test_enable (test_enable),
-      .gated_clk   (clk_request)
-    );
-
+    // request registers
+    // They load from the arbitration through their data inputs rather than
+    // a clock gate of their own, because a gate's enable would lose the
+    // gate's early clock on its way along the spine. One copy of the raw
+    // select serves each quarter of the write word.
     logic       we_q;
-    logic       raw_q;
+    logic [3:0] raw_q;
     logic [7:0] addr_q;
 
-    always_ff @(posedge clk_request) begin
-      we_q  <= !read_hit[b];
-      raw_q <= raw_access[b];
+    always_ff @(posedge clk_control) begin
       if (read_hit[b]) begin
+        we_q   <= 1'b0;
+        raw_q  <= '0;
         addr_q <= rd_addr;
       end else if (raw_access[b]) begin
+        we_q   <= 1'b1;
+        raw_q  <= '1;
         addr_q <= raw_addr;
-      end else begin
+      end else if (queue_access[b]) begin
+        we_q   <= 1'b1;
+        raw_q  <= '0;
         addr_q <= queue_addr;
       end
     end
 
     assign bank_we[b]   = we_q;
-    assign bank_raw[b]  = raw_q;
     assign bank_addr[b] = addr_q;
+
+    // write data from the copies at this bank's column pair
+    localparam int GROUP = 2 * (b / 8) + (b % 4) / 2;
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign bank_wdata[b][64*q +: 64] = raw_q[q] ? raw_copy[GROUP][64*q +: 64] : queue_copy[GROUP][64*q +: 64];
+    end
 
     hif_tm_bank u_bank (
       .clk         (clk),
       .ce          (bank_ce[b]),
       .we          (bank_we[b]),
       .addr        (bank_addr[b]),
-      .wdata       (bank_raw[b] ? raw_word : queue_word),
+      .wdata       (bank_wdata[b]),
       .rdata       (bank_rdata[b]),
       .bist_active (bank_bist_active),
       .bist_ce     (bank_bist_ce),
@@ -243,7 +252,7 @@ module hif_tm (
       .bist_addr   (bank_bist_addr),
       .bist_data   (bank_bist_data),
       .bist_check  (bank_bist_check),
-      .bist_error  (bist_error[b])
+      .bist_error  (bank_error[b])
     );
   end
 
@@ -255,22 +264,32 @@ module hif_tm (
     localparam int BASE = 8 * (g / 2) + 2 * (g % 2);
 
     logic         clk_group;
-    logic [3:0]   member_select;
+    logic         group_hit;
+    logic [3:0]   member_select [8];
     logic [255:0] member_word;
     logic [255:0] group_q;
 
-    assign member_select = {tag2_bank[BASE + 5], tag2_bank[BASE + 4], tag2_bank[BASE + 1], tag2_bank[BASE]};
+    // one copy of the member select for each 32-bit slice of the word,
+    // loaded a cycle ahead beside the group
+    always_ff @(posedge clk_control) begin
+      for (int s = 0; s < 8; s++) begin
+        member_select[s] <= {tag1_bank[BASE + 5], tag1_bank[BASE + 4], tag1_bank[BASE + 1], tag1_bank[BASE]};
+      end
+      group_hit <= tag1_bank[BASE] || tag1_bank[BASE + 1] || tag1_bank[BASE + 4] || tag1_bank[BASE + 5];
+    end
 
     always_comb begin
-      member_word = (bank_rdata[BASE] & {256{member_select[0]}})
-                  | (bank_rdata[BASE + 1] & {256{member_select[1]}})
-                  | (bank_rdata[BASE + 4] & {256{member_select[2]}})
-                  | (bank_rdata[BASE + 5] & {256{member_select[3]}});
+      for (int s = 0; s < 8; s++) begin
+        member_word[32*s +: 32] = (bank_rdata[BASE][32*s +: 32] & {32{member_select[s][0]}})
+                                | (bank_rdata[BASE + 1][32*s +: 32] & {32{member_select[s][1]}})
+                                | (bank_rdata[BASE + 4][32*s +: 32] & {32{member_select[s][2]}})
+                                | (bank_rdata[BASE + 5][32*s +: 32] & {32{member_select[s][3]}});
+      end
     end
 
     hif_clock_gate u_gate_group (
       .clk         (clk),
-      .enable      ((tag2_valid && |member_select) || reset),
+      .enable      (group_hit || reset),
       .test_enable (test_enable),
       .gated_clk   (clk_group)
     );
@@ -282,31 +301,49 @@ module hif_tm (
     assign group_word[g] = group_q;
 
     always_ff @(posedge clk_control) begin
-      tag3_group[g] <= |member_select;
+      tag3_group[g] <= {8{group_hit}};
+    end
+
+    // self-test errors of the pair, gathered beside it on the free clock,
+    // since the last compares finish after the test bus has gone idle
+    always_ff @(posedge clk) begin
+      bist_error[g] <= bank_error[BASE] || bank_error[BASE + 1] || bank_error[BASE + 4] || bank_error[BASE + 5];
     end
   end
 
   // write data
-  hif_clock_gate u_gate_queue_word (
-    .clk         (clk),
-    .enable      (queue_grant || reset),
-    .test_enable (test_enable),
-    .gated_clk   (clk_queue_word)
-  );
+  // Each column pair has its own copy of the queue head and of the raw
+  // word, so that no register drives banks across the whole spine. A copy
+  // loads whenever its source holds a word, because the word of a granted
+  // write is the one still in the source in the grant's cycle.
+  logic [255:0] queue_copy [4];
+  logic [255:0] raw_copy [4];
 
-  always_ff @(posedge clk_queue_word) begin
-    queue_word <= queue_data;
-  end
+  for (genvar g = 0; g < 4; g++) begin : g_copy
+    logic clk_queue_copy;
+    logic clk_raw_copy;
 
-  hif_clock_gate u_gate_raw_word (
-    .clk         (clk),
-    .enable      (raw_grant || reset),
-    .test_enable (test_enable),
-    .gated_clk   (clk_raw_word)
-  );
+    hif_clock_gate u_gate_queue_copy (
+      .clk         (clk),
+      .enable      (queue_valid || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_queue_copy)
+    );
 
-  always_ff @(posedge clk_raw_word) begin
-    raw_word <= raw_data;
+    always_ff @(posedge clk_queue_copy) begin
+      queue_copy[g] <= queue_data;
+    end
+
+    hif_clock_gate u_gate_raw_copy (
+      .clk         (clk),
+      .enable      (raw_valid || reset),
+      .test_enable (test_enable),
+      .gated_clk   (clk_raw_copy)
+    );
+
+    always_ff @(posedge clk_raw_copy) begin
+      raw_copy[g] <= raw_data;
+    end
   end
 
   // read tags
@@ -326,7 +363,6 @@ module hif_tm (
     tag1_bank <= read_hit;
     tag1_lane <= rd_lane;
     tag1_all  <= rd_all;
-    tag2_bank <= tag1_bank;
     tag2_lane <= tag1_lane;
     tag2_all  <= tag1_all;
     tag3_lane <= tag2_lane;
@@ -337,7 +373,9 @@ module hif_tm (
   always_comb begin
     read_word = '0;
     for (int g = 0; g < 4; g++) begin
-      read_word = read_word | (group_word[g] & {256{tag3_group[g]}});
+      for (int s = 0; s < 8; s++) begin
+        read_word[32*s +: 32] = read_word[32*s +: 32] | (group_word[g][32*s +: 32] & {32{tag3_group[g][s]}});
+      end
     end
   end
 

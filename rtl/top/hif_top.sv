@@ -179,7 +179,7 @@ module hif_top (
   logic [7:0]   bist_addr;
   logic         bist_data;
   logic         bist_check;
-  logic [15:0]  bist_error;
+  logic [3:0]   bist_error;
   logic         mbist_busy;
   logic         mbist_done;
   logic         mbist_fail;

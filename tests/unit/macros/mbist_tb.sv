@@ -42,7 +42,7 @@ module mbist_tb;
 
   always #0.3545 clk = !clk;
 
-  hif_mbist dut (
+  hif_mbist #(.ERROR_INPUTS(BANKS)) dut (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_enable      (1'b0),
@@ -72,7 +72,7 @@ module mbist_tb;
       .addr        (8'd0),
       .wdata       (256'd0),
       .rdata       (rdata[b]),
-      .bist_active (bist_active),
+      .bist_active ({4{bist_active}}),
       .bist_ce     (bist_ce),
       .bist_we     (bist_we),
       .bist_addr   (bist_addr),

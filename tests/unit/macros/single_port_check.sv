@@ -31,7 +31,7 @@ module single_port_check #(
   int                    bist_errors_seen;
 
   if (KIND == KIND_FAKERAM7_256X256) begin : g_tm
-    hif_tm_bank dut (.*);
+    hif_tm_bank dut (.*, .bist_active ({4{bist_active}}));
   end else if (KIND == KIND_FAKERAM_256X128) begin : g_sum
     hif_sum_bank dut (.*);
   end else begin : g_coef
