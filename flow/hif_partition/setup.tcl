@@ -35,6 +35,7 @@ set pin_pitch 0.096
 set scan_chains 16
 set scan_clock_ports clk_core
 set scan_band_height 2.16
+set scan_walk bands
 set scan_domain_order clk_core
 set scan_out_buffer BUFx2_ASAP7_75t_R
 # scan_en tree: bin size (um) and buffer of each level

@@ -33,6 +33,9 @@ set pin_distance_tracks 2
 set scan_chains 8
 set scan_clock_ports {hclk clk_core}
 set scan_band_height 2.16
+# Each chain walks an upright strip and back, so its ends sit at the south
+# edge, where its scan pins are.
+set scan_walk strips
 # The chains start in clk_core, as scan_in is timed against it; the hclk
 # flops come last, in the last chain.
 set scan_domain_order {clk_core hclk}

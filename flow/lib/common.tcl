@@ -30,7 +30,24 @@ proc read_constraints {{sdc ""}} {
   }
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_cut_resistance
   set_dont_use $::env(DONT_USE)
+}
+
+# Extraction takes each via's resistance from the database's cut layers,
+# which the technology LEF leaves at zero. They get the kit's values (ohms
+# a cut, as set_layer_rc gives them to the estimates), so that routed
+# timing sees what sign-off sees on long nets.
+proc set_cut_resistance {} {
+  set ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  set tech [ord::get_db_tech]
+  dict for {name value} $ohms {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "no cut layer $name"
+    }
+    $layer setResistance $value
+  }
 }
 
 proc run_hook {name} {

@@ -103,8 +103,11 @@ dict for {name partner} $second_stage {
   dict set followers [$partner getName] 1
 }
 
-# serpentine walk: bands of rows, alternately east and west, domain by
-# domain in the order of scan_domain_order
+# Units of one flop, or of a synchronizer pair, in the order of
+# scan_domain_order. With scan_walk "bands" the walk is a serpentine over
+# bands of rows. With "strips" each chain takes an upright strip, up its
+# west half and down its east half, so that both ends of every chain lie at
+# the south edge beside the scan pins.
 set units {}
 foreach inst [[block] getInsts] {
   if {![scan_flop $inst]} {
@@ -122,14 +125,56 @@ foreach inst [[block] getInsts] {
   if {[dict exists $second_stage $name]} {
     lappend members [dict get $second_stage $name]
   }
-  lappend units [list [lsearch $scan_domain_order $clock] $band $key $members]
+  lappend units [list [lsearch $scan_domain_order $clock] $band $key $members $x $y]
 }
-set units [lsort -real -index 2 $units]
-set units [lsort -integer -index 1 $units]
-set units [lsort -integer -index 0 $units]
+
 set order {}
-foreach unit $units {
-  lappend order {*}[lindex $unit 3]
+if {$scan_walk eq "bands"} {
+  set units [lsort -real -index 2 $units]
+  set units [lsort -integer -index 1 $units]
+  set units [lsort -integer -index 0 $units]
+  foreach unit $units {
+    lappend order {*}[lindex $unit 3]
+  }
+} elseif {$scan_walk eq "strips"} {
+  set units [lsort -real -index 4 $units]
+  set units [lsort -integer -index 0 $units]
+  set flop_total 0
+  foreach unit $units {
+    incr flop_total [llength [lindex $unit 3]]
+  }
+  set flop_total [expr {$flop_total + [dict size $heads]}]
+
+  # cut by the chains' lengths, then walk each strip
+  set position 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set target [expr {($flop_total * ($chain + 1)) / $chain_count - ($flop_total * $chain) / $chain_count}]
+    if {[dict exists $heads $chain]} {
+      incr target -1
+    }
+    set strip {}
+    set count 0
+    while {$position < [llength $units] && ($count < $target || $chain == $chain_count - 1)} {
+      set unit [lindex $units $position]
+      lappend strip $unit
+      incr count [llength [lindex $unit 3]]
+      incr position
+    }
+
+    # each domain of the strip walks its own loop, so the chain changes
+    # clock tree as seldom as the bands walk does
+    foreach domain_index [lsort -integer -unique [lmap unit $strip {lindex $unit 0}]] {
+      set part [lsort -real -index 4 [lsearch -all -inline -index 0 -integer $strip $domain_index]]
+      set half [expr {[llength $part] / 2}]
+      set west [lsort -real -increasing -index 5 [lrange $part 0 [expr {$half - 1}]]]
+      set east [lsort -real -decreasing -index 5 [lrange $part $half end]]
+      foreach unit [concat $west $east] {
+        lappend order {*}[lindex $unit 3]
+      }
+    }
+  }
+} else {
+  error "scan: unknown scan_walk $scan_walk"
 }
 
 # balanced cuts, the RTL's head flop last
