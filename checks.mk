@@ -128,3 +128,34 @@ check-scan: $(SIM_CELLS) $(call netlist_of,hif_partition) $(call netlist_of,hif_
 	@mkdir -p $(SCAN_DIR)
 	@$(foreach level,$(LEVELS),$(call scan_run,$(level)_scan_tb,$(SCAN_DESIGN_$(level)),$(SCAN_DIR)/$(level).log) ; \
 	  python3 scripts/checks/scan_chains.py $(SCAN_DIR)/$(level).log $(SCAN_GROUPS_$(level)) || exit 1 ; )
+
+# timing of the whole chip, the partition's netlist and parasitics in each copy, a session
+# for each mode and corner
+.PHONY: check-flat
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_TOP ?= $(BUILD)/hif_top
+FLAT_PARTITION ?= $(BUILD)/hif_partition
+FLAT_PARTITIONS = u_partition_0 u_partition_1 u_partition_2 u_partition_3
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_TIMEOUT ?= 1800
+FLAT_MACROS = $(MACROS_hif_partition) $(MACROS_hif_top)
+FLAT_LIBS_slow = $(STD_LIBS_SLOW)
+FLAT_LIBS_fast = $(STD_LIBS_FAST)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(FLAT_DIR) PARTITIONS="$(FLAT_PARTITIONS)" \
+  TOP_NETLIST=$(FLAT_TOP)/final.v TOP_SPEF=$(FLAT_TOP)/final.spef \
+  PARTITION_NETLIST=$(FLAT_PARTITION)/final.v PARTITION_SPEF=$(FLAT_PARTITION)/final.spef \
+  TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(foreach m,$(FLAT_MACROS),$(LEF_DIR)/$(m).lef)" \
+  STD_LIBS="$(FLAT_LIBS_$(2))" MACRO_LIBS="$(foreach m,$(FLAT_MACROS),$(LIB_DIR)/$(m).lib)" \
+  SDC_FILE=constraints/hif_top_$(1).sdc
+
+# A session that stops leaves no summary, which the judgement then fails,
+# so that every session runs before the check ends.
+$(FLAT_DIR)/%.txt: checks-always scripts/checks/flat_timing.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "check-flat: $*"
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) timeout $(FLAT_TIMEOUT) \
+	  $(PNR) scripts/checks/flat_timing.tcl > $(@D)/$*.log 2>&1 || (tail -3 $(@D)/$*.log; echo "check-flat: $* stopped")
+
+check-flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt) scripts/checks/flat_timing.py
+	@python3 scripts/checks/flat_timing.py $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt)

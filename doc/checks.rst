@@ -20,6 +20,8 @@ target                      measures                                          so
 ``check-power``             standard-cell power of the three workloads        latest netlists and layouts
 ``check-vt``                SLVT cells and flops behind clock gates           latest layouts
 ``check-scan``              shift through every scan chain                    latest netlists
+``check-flat``              setup, hold and clock arrival of the whole chip   final netlists and parasitics
+                                                                              of both levels
 =========================== ================================================= ============================
 
 The latest layout of a level is ``final`` where ``build/LEVEL/final.def``
@@ -201,6 +203,72 @@ and inversions must also agree with the layout's chain report. Every SDFH
 flop gives ``QN``, so a chain inverts once for each of its flops and for any
 inverter the stitching added.
 
+Flat timing
+-----------
+
+Sign-off times the top against the partition's Liberty views, so its slack
+leaves out the paths inside the partitions and its clock figures count only
+the top's own registers. ``scripts/checks/flat_timing.tcl`` times the whole
+chip in one session. It reads the final netlists of both levels
+(``build/hif_top/final.v`` and ``build/hif_partition/final.v``), links
+``hif_top`` with its hierarchy kept, and reads the top's extracted
+parasitics and then the partition's once for each of ``u_partition_0`` to
+``u_partition_3``. The libraries are the kit's cells of the corner and the
+Liberty views of all five memories, the lists that the layout flow reads.
+The partition's own timing views are not read. The top's SDC of the mode
+is read after the parasitics, because it chooses the reference pins of the
+port budgets from the clock arrivals it sees. One session runs for each
+mode (``func``, ``shift``) and corner (slow, fast) in the layout tool's
+timer at four threads, and ``make -j2 check-flat`` runs two at a time.
+``FLAT_TOP`` and ``FLAT_PARTITION`` name other folders with the two
+levels' ``final.v`` and ``final.spef``.
+
+============================================== ==========================================================
+file in ``build/flat/``                        content
+============================================== ==========================================================
+``MODE_CORNER.txt``                            summary: slack figures, boundary paths, clock arrivals,
+                                               run time and peak memory
+``MODE_CORNER/CHECK.rpt``                      20 worst endpoints of each path group, with clock paths
+``MODE_CORNER/CHECK_failing.rpt``              every failing endpoint
+``MODE_CORNER/boundary_DIRECTION_CHECK.rpt``   20 worst endpoints through the partitions' input (``into``)
+                                               or output (``out``) ports
+``MODE_CORNER/clocks.rpt``                     clock arrival by register group, the timer's latency and
+                                               skew reports
+``MODE_CORNER.log``                            the session's log
+============================================== ==========================================================
+
+``CHECK`` is ``setup`` or ``hold``.
+
+The setup figures (worst and total negative slack, failing endpoints) cover
+every late check, which includes recovery, clock gating and the SDC's
+maximum delays. The hold figures cover every early check. A boundary path
+is one that passes a port of a partition instance, so a path from one
+partition to another counts in both directions.
+
+The clock arrival of a register is the arrival of its active edge at its
+clock pin, taken midway between the early and the late arrival so that the
+derates do not widen the spread. For each clock the summary gives the
+count, minimum, maximum, mean and skew (maximum less minimum) over every
+edge-triggered register of the chip, over the top's own and over each
+partition's. Memories and clock gates are not counted. A register counts
+under a clock only where that clock reaches it in the mode, so the
+``hclk`` registers do not count under ``clk_core`` in ``func``.
+
+The port budgets differ from sign-off's. The SDC measures them from the
+register nearest the mean arrival of all the registers in the session,
+here the whole chip's rather than the top's own (Constraints, Port
+budgets), and the partitions' registers are clocked earlier than the top's.
+Port paths therefore read differently from sign-off's, outputs worse and
+inputs better at setup.
+
+The check fails when any session has negative setup or hold slack, when a
+driver with a load has no parasitics, when a session stops or runs longer
+than ``FLAT_TIMEOUT`` (1800 s), or when a summary lacks a figure or holds a
+line that ``scripts/checks/flat_timing.py`` does not understand. Drivers
+without a load have no parasitics either and are only counted: 180 in each
+partition (unused adder outputs and repair buffers left without a load) and
+3 in the top.
+
 Results
 -------
 
@@ -283,6 +351,71 @@ top, its own                  8         1,558 to 1,559
 top, through each partition   4 x 16    1,197 to 1,198
 ============================= ========= ===============
 
+Flat timing figures
+~~~~~~~~~~~~~~~~~~~
+
+``check-flat`` was run on commit 9a56d62 with the final layouts of runs
+top-6 and part-6, which sign-off last timed at the top. It fails on setup
+in ``func`` at both corners. Hold is met in every session. Each session
+took about 15 s and at most 2.3 GB.
+
+============ ========== =========== ========= ========= ========= =========
+session      setup ps   setup TNS   failing   hold ps   hold TNS  failing
+============ ========== =========== ========= ========= ========= =========
+func slow    -618.4     -9,936.1    314       15.6      0         0
+func fast    -72.5      -82.1       2         0.5       0         0
+shift slow   4,601.2    0           0         15.6      0         0
+shift fast   5,799.8    0           0         1.1       0         0
+============ ========== =========== ========= ========= ========= =========
+
+Of the 314 failing endpoints at the slow corner, 229 are inside the top
+(mostly the transpose memory paths that sign-off also fails), 66 are output
+ports (``scan_out``, idle in ``func``) and 19 are the first flops of
+partition scan chains, reached from ``scan_in``. No path that starts and
+ends inside a partition fails. The worst,
+``u_image_out.g_entry[2].entry_q[46]`` to ``scan_out[2]``, misses by
+618.4 ps where sign-off reads 494.1 ps. Its data arrives 22 ps later, and
+its required time is 102 ps earlier because the budget counts from a
+partition register (``u_partition_1/u_detect.u_drain.beat[2]``) instead of
+a top register. The
+two misses at the fast corner are paths of the same kind, to
+``scan_out[2]`` and ``scan_out[1]``, where sign-off's worst is -2.8 ps.
+
+Clock arrival of ``clk_core`` in ``func`` (ps). ``shift`` gives the same
+figures for ``clk_test``, which reaches the 93 ``hclk`` registers as well.
+
+============== ========= ======= ======= ======= ======= ======= ======= ======= =======
+registers      count     slow                            fast
+-------------- --------- ------------------------------- -------------------------------
+\                         min     max     mean    skew    min     max     mean    skew
+============== ========= ======= ======= ======= ======= ======= ======= ======= =======
+whole chip     89,372    527.4   645.6   547.1   118.1   331.8   418.4   343.6   86.6
+top's own      12,668    572.7   645.6   589.1   72.9    355.4   418.4   367.5   63.0
+u_partition_0  19,176    531.6   641.6   541.9   110.1   334.9   399.6   341.0   64.7
+u_partition_1  19,176    531.6   641.7   542.0   110.1   334.9   399.6   341.0   64.7
+u_partition_2  19,176    527.4   637.5   537.8   110.1   331.8   396.5   337.9   64.7
+u_partition_3  19,176    528.3   638.4   538.7   110.1   332.6   397.3   338.7   64.7
+============== ========= ======= ======= ======= ======= ======= ======= ======= =======
+
+The partitions' mean arrival is 47 to 51 ps ahead of the top's at the slow
+corner and 27 to 30 ps at the fast corner, against the 30 ps that the
+constraints allow between them (Constraints, Partition ports). The 93
+``hclk`` registers arrive between 221.2 and 234.9 ps (slow) and between
+146.3 and 160.2 ps (fast).
+
+Worst paths across the partition boundary in ``func``:
+
+========= ====== ====== ======== ===================================================================
+through   check  corner slack ps path
+========= ====== ====== ======== ===================================================================
+input     setup  slow   -63.9    ``scan_in[52]`` to the first flop of a ``u_partition_2`` chain
+output    setup  slow   -96.1    ``u_partition_0/scan_out[1]$_DFFE_PP_`` to ``scan_out[9]``
+input     hold   fast   89.9     ``u_tm.g_spine[2].spine_q[170]`` to
+                                 ``u_partition_2/tm_rd_data_q[170]``
+output    hold   fast   37.6     ``u_partition_3/u_tm_port.tm_wr_data[60]`` to
+                                 ``u_tm.u_write.g_port[3].g_lane[1].data_q[28]``
+========= ====== ====== ======== ===================================================================
+
 Failures seen
 ~~~~~~~~~~~~~
 
@@ -299,4 +432,9 @@ check                  fault                                               repor
 ``check-vt``           a placed top older than the partition's abstract    no result for ``hif_top``
 ``check-scan``         a partition flop's scan input moved two flops back  chain 4 of 1,196 flops, unbalanced
 ``check-scan``         a partition flop's scan input tied low              chain 4 does not follow its input
+``check-flat``         the partition's ``final.spef`` missing              ``PARTITION_SPEF`` missing, no summary
+``check-flat``         a partition instance misnamed (``u_partition3``)    ``read_spef -path``: no instance, no summary
+``check-flat``         the partition's SPEF cut to its first 2.5M lines    93,788 loaded drivers without parasitics
+``check-flat``         a time-out of 5 s                                   no summary, the session did not finish
+``check-flat``         a summary figure replaced by ``n/a``                line not understood
 ====================== =================================================== ===============================================
