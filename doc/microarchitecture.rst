@@ -102,6 +102,11 @@ an empty string. A model of the named kind whose instance path contains
 ``fault_scope`` returns the bit at ``fault_value`` on every read of
 ``fault_word``.
 
+``hif_tm_bank`` takes ``bist_active`` as four equal copies. Bit 0 selects
+``ce``, ``we`` and ``addr``, and bit ``q`` selects the data of bits
+``64q`` to ``64q + 63``, so that no single flop drives the 256 data pins.
+``hif_tm`` drives all four from flops of the bank's own.
+
 Core register bus
 -----------------
 
@@ -127,7 +132,9 @@ Top MBIST bus
 -------------
 
 ``hif_mbist`` drives one set of MBIST ports shared by all sixteen bank
-wrappers and collects ``bist_error[15:0]``. It pulses ``part_mbist_start`` to
+wrappers. ``hif_tm`` registers them again at each bank, and registers the OR
+of the four bank errors of each column pair, so the controller collects
+``bist_error[3:0]`` one cycle after the banks report. It pulses ``part_mbist_start`` to
 the partitions and waits for all four ``mbist_done``. It reports ``busy``,
 ``done``, ``fail``, the partition fail bits and the bank fail bit.
 

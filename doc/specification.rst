@@ -264,6 +264,13 @@ queued pass 1 writes, then the ingest. The ingest is the only unit that waits,
 and it waits in its FIFO with ``sensor_ready`` low. No bank is ever asked for
 two accesses in one cycle, and an assertion checks it.
 
+The arbitration is decided in the central band, and its result is registered
+at each bank (address, direction and source) on the next edge, when the word
+to be written is also copied into a register at the bank's column pair. The
+bank is accessed at the edge after that. The queue head and the ingest's word
+are copied every cycle that they hold a word, so the copy always holds the
+word granted in the cycle before.
+
 Raw words of the next frame are written only after the last pass 4 read of the
 current frame has been issued. The ingest may run ahead of the lanes by any
 number of row groups within a frame.
