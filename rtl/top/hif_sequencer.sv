@@ -89,9 +89,9 @@ module hif_sequencer (
   // pass_flush must reach the partitions in the cycle after the last word.
   // A lane that runs dry before its flush samples begin falls behind the
   // lanes that are still busy, and the deskew in the write path no longer
-  // lines up its last transform. A word reaches the partition pin four
+  // lines up its last transform. A word reaches the partition pin five
   // cycles after rd_valid, and pass_flush one cycle after it is set here.
-  localparam logic [3:0] FLUSH_WAIT = 4'd3;
+  localparam logic [3:0] FLUSH_WAIT = 4'd4;
 
   logic         reset;
   logic         control_enable;

@@ -73,10 +73,15 @@ module hif_tm (
   logic [2:0]   tag2_lane;
   logic         tag2_all;
   logic         tag3_valid;
+  logic         tag4_valid;
+  logic [2:0]   tag4_lane;
+  logic         tag4_all;
+  logic [255:0] read_q;
+  logic         clk_read;
   logic [7:0]   tag3_group [4];
   logic [2:0]   tag3_lane;
   logic         tag3_all;
-  logic [3:0]   tag3_part;
+  logic [3:0]   tag4_part;
   logic [255:0] read_word;
 
   logic         control_enable;
@@ -137,7 +142,7 @@ module hif_tm (
 
   // bank requests
   assign control_enable = rd_valid || queue_valid || raw_valid || bank_any
-                       || tag1_valid || tag2_valid || tag3_valid || (|part_rd_valid);
+                       || tag1_valid || tag2_valid || tag3_valid || tag4_valid || (|part_rd_valid);
 
   hif_clock_gate u_gate_control (
     .clk         (clk),
@@ -352,10 +357,12 @@ module hif_tm (
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
       tag3_valid <= 1'b0;
+      tag4_valid <= 1'b0;
     end else begin
       tag1_valid <= rd_valid;
       tag2_valid <= tag1_valid;
       tag3_valid <= tag2_valid;
+      tag4_valid <= tag3_valid;
     end
   end
 
@@ -367,6 +374,8 @@ module hif_tm (
     tag2_all  <= tag1_all;
     tag3_lane <= tag2_lane;
     tag3_all  <= tag2_all;
+    tag4_lane <= tag3_lane;
+    tag4_all  <= tag3_all;
   end
 
   // read mux
@@ -379,15 +388,30 @@ module hif_tm (
     end
   end
 
+  // central read register
+  // The word is registered once in the central band between the column
+  // pairs and the spine registers, which sit beside the partitions' pins
+  // on both sides of the spine.
+  hif_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (tag3_valid || reset),
+    .test_enable (test_enable),
+    .gated_clk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    read_q <= read_word;
+  end
+
   // spine registers
   for (genvar p = 0; p < 4; p++) begin : g_spine
     logic clk_spine;
 
-    assign tag3_part[p] = tag3_valid && (tag3_all || (tag3_lane[2:1] == 2'(p)));
+    assign tag4_part[p] = tag4_valid && (tag4_all || (tag4_lane[2:1] == 2'(p)));
 
     hif_clock_gate u_gate_spine (
       .clk         (clk),
-      .enable      (tag3_part[p] || reset),
+      .enable      (tag4_part[p] || reset),
       .test_enable (test_enable),
       .gated_clk   (clk_spine)
     );
@@ -395,7 +419,7 @@ module hif_tm (
     logic [255:0] spine_q;
 
     always_ff @(posedge clk_spine) begin
-      spine_q <= read_word;
+      spine_q <= read_q;
     end
 
     assign part_rd_data[256*p +: 256] = spine_q;
@@ -404,12 +428,12 @@ module hif_tm (
       if (reset) begin
         part_rd_valid[p] <= 1'b0;
       end else begin
-        part_rd_valid[p] <= tag3_part[p];
+        part_rd_valid[p] <= tag4_part[p];
       end
     end
 
     always_ff @(posedge clk_control) begin
-      part_rd_lane[3*p +: 3] <= tag3_lane;
+      part_rd_lane[3*p +: 3] <= tag4_lane;
     end
   end
 
