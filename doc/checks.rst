@@ -144,7 +144,7 @@ workloads are measured in windows of the steady state:
 ============ =============================================== =====================
 run          window                                          cycles
 ============ =============================================== =====================
-workload     second to fifth frame start, of five frames     3 x 17,509
+workload     second to fifth frame start, of five frames     3 x 17,512
 halfrate     first to third frame start                      72,000
 idle         the testbench's idle check                      8,000
 ============ =============================================== =====================

@@ -160,11 +160,11 @@ core margin                     1.08 um
 partition to spine channel      11.9 um (9.72 um and the spine margin)
 channel between the partitions  10.8 um, level with the sensor and image pins
 bank columns                    4 x 33.25 um
-channel inside a column pair    18.0 um
+channel inside a column pair    24.0 um
 gap between the column pairs    4.32 um
-spine width                     177.6 um
+spine width                     189.6 um
 south end strip                 25.92 um
-outline                         437.832 x 488.160 um
+outline                         456.624 x 505.440 um
 =============================== ================================================
 
 Partitions
@@ -191,8 +191,10 @@ The 16 ``fakeram7_256x256`` banks stand in two groups, north and south of the
 central band, each two rows of four columns. Banks are taken in index order:
 banks 0 to 7 in the north group (top row first), 8 to 15 in the south group.
 In each row the columns form two pairs, the left bank MY and the right bank R0,
-so the pins of a pair face the 18 um channel between them, where the column
-read registers and write logic sit. The north group is flush with the top
+so the pins of a pair face the 24 um channel between them, where the column
+read registers, the write word copies and the write logic sit. At 18 um,
+with the write copies added, global routing overflowed at the pins of banks
+6 and 7 (run top-8), so the channel is 24 um. The north group is flush with the top
 edge. The south group stands on a 25.9 um strip at the south edge, which holds
 the AHB slave, the register file and the MBIST controller beside the south
 pins. The central band (about 115 um tall) holds the crossbar and spine

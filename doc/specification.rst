@@ -213,8 +213,10 @@ Read path
 
 A read reaches a partition's input register within 5 cycles of its bank
 address register: the address register, the bank, the read register of the
-bank's column pair (four banks whose pins face one channel), the spine read
-register and the partition input register. It arrives at the fourth edge.
+bank's column pair (four banks whose pins face one channel), the central read
+register, the spine read register beside the partition's pins and the
+partition input register. It arrives at the fifth edge, so the limit is met
+exactly and no further stage can be added to this path.
 
 Read schedule
 ~~~~~~~~~~~~~
@@ -296,7 +298,7 @@ pass  input cycles          gap before the next pass                      source
 2     4096                  flush of 286, deskew 7, ~300                  derived
 3     2048                  flush of 158, ~165                            derived
 4     2048                  overlaps the next frame's first row group     derived
-total                       17,509 cycles a frame                         measured
+total                       17,512 cycles a frame                         measured
 ===== ===================== ============================================= ============
 
 The limit is 18,000 cycles, so 491 cycles (2.7%) remain.

@@ -1,5 +1,7 @@
-# setup and hold on extracted wires, rerouted round by round; the shift
-# round has setup to spare and repairs hold alone in effect
-set hold_margin [expr {$mode eq "func" ? 2 : 5}]
-repair_routed_timing -rounds 2 -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Setup and hold on extracted wires, rerouted round by round. Both rounds
+# keep the same hold margin, so the shift round, which cannot see
+# functional setup, finds the paths the two modes share already padded
+# and repairs the scan paths alone.
+set routed_rounds 2
+set routed_hold_margin 5
+set routed_design_repair 1

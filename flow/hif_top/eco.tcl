@@ -17,12 +17,13 @@ if {$mode eq "func"} {
     detailed_placement
     global_route -end_incremental
     detailed_route -droute_end_iter $droute_end_iter -verbose 1
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
   }
 }
 
-# setup and hold on extracted wires, rerouted round by round; the shift
-# round mends only what misses, since its padding costs functional setup
-set hold_margin [expr {$mode eq "func" ? 2 : 0}]
-repair_routed_timing -rounds 3 -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# Routed repair: setup and hold on extracted wires, rerouted round by round.
+# The shift round mends only hold that misses and leaves slew and load alone,
+# because it cannot see functional setup: its repeaters on the long spine
+# nets took run top-8's functional setup from -15 to -253 ps.
+set routed_rounds 3
+set routed_hold_margin [expr {$mode eq "func" ? 2 : 0}]
+set routed_design_repair [expr {$mode eq "func"}]

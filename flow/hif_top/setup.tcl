@@ -2,7 +2,7 @@
 set core_margin 1.08
 set partition_channel 9.72
 set sensor_channel 11.0
-set bank_channel 18.0
+set bank_channel 24.0
 set bank_pair_gap 4.32
 set bank_row_gap 4.32
 set spine_margin 2.16

@@ -50,6 +50,14 @@ proc set_cut_resistance {} {
   }
 }
 
+# Extraction alone leaves the timer without wires: it gets them by
+# write_spef and read_spef.
+proc extract_for_timing {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
 proc run_hook {name} {
   set hook [file join $::env(TOOL_HOOKS) $name.tcl]
   if {[file exists $hook]} {

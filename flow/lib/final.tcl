@@ -32,8 +32,7 @@ write_stage final
 write_verilog -remove_cells $netlist_skip_cells $build/final.v
 
 # timing on extracted wires at both corners
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/final.spef
+extract_for_timing $build/final.spef
 report_stage final
 set clock_report_file $build/final_clock.rpt
 source $::env(FLOW_DIR)/../scripts/clock_report.tcl

@@ -28,7 +28,7 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frame time, back to back | 18,000 cycles | 17,509 cycles | bench `+test=workload`, RTL |
+| frame time, back to back | 18,000 cycles | 17,512 cycles | bench `+test=workload`, RTL |
 | `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 and +5.8 ps; top -107 to -173 ps inside, -186 to -494 ps on scan ports (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
 | hold, all corners | 0 | partition +9.9 and +7.6 ps; top +10.7 and -1.1 ps (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
 | router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6, part-7, top-6, top-7 |
