@@ -12,8 +12,8 @@ module hif_tb;
 
   logic         clk_core = 0;
   logic         hclk = 0;
-  logic         rst_core_n = 0;
-  logic         hresetn = 0;
+  logic         rst_core_n = 1;
+  logic         hresetn = 1;
   logic         sensor_valid;
   logic         sensor_ready;
   logic         sensor_sof;
@@ -898,8 +898,14 @@ module hif_tb;
     mbist_run(3, 90, 50, 1, 32'h3E0);
     mbist_run(4, 100, 40, 1, 32'h3E0);
 
-    // one delay memory alone, so that the other lane's compare cannot cover for its own
-    mbist_run(4, 17, 3, 0, 32'h060, "u_partition_0.g_lane[1].u_lane.u_a1.g_ram_128.u_ram");
+    // A scope is matched as text within the instance path, and a flattened
+    // netlist joins and prefixes the names below the partition. Each scope
+    // therefore names only a part that RTL and netlists share.
+    // lane 1's delay memory alone, so that lane 0's compare cannot cover for it
+    mbist_run(4, 17, 3, 0, 32'h3E0, "g_lane[1].u_lane.u_a1.g_ram_128.u_ram");
+
+    // one partition alone
+    mbist_run(3, 5, 63, 0, 32'h120, "u_partition_2.");
 
     mbist_run(5, 45, 61, 0, 32'h3E0);
     mbist_run(0, 0, 0, 1, 32'h0);
@@ -920,6 +926,9 @@ module hif_tb;
     for (int i = 0; i < 4; i++) coef_read[i] = 0;
 
     // both resets from power-on, minimum length
+    // They fall at time 0 instead of starting low, because the synchronizers
+    // clear on the falling edge. Without it their random start state reaches
+    // the registered resets at the first clock edge.
     rst_core_n = 0;
     hresetn = 0;
     #(reset_ns + 0.2);
