@@ -25,6 +25,7 @@ module hif_detect_lane #(
 );
 
   logic checked = 1'b0;
+  logic [2:0] reset_cycles = '0;
 
   localparam logic [1:0] LAST_SLOT = 2'd3;
 
@@ -364,10 +365,16 @@ module hif_detect_lane #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) out_valid && out_first |-> position == 7'd0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) out_valid && out_last |-> position == 7'd127);
 
-  // Assertions wait for the first reset, because a random start state
-  // means nothing before it.
+  // Assertions wait for a reset of four cycles, because a random start
+  // state means nothing before it. The partition's reset pipeline has no
+  // reset of its own and can start with a single stray low cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       checked <= 1'b1;
     end
   end

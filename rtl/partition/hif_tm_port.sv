@@ -52,6 +52,7 @@ module hif_tm_port (
 );
 
   logic checked = 1'b0;
+  logic [2:0] reset_cycles = '0;
 
   logic                  pass1;
   logic                  pass4;
@@ -336,10 +337,16 @@ module hif_tm_port (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked)
     pass4 && take_real[1] |-> $past(take_real[0]) && $past(position[0]) == position[1]);
 
-  // Assertions wait for the first reset, because a random start state
-  // means nothing before it.
+  // Assertions wait for a reset of four cycles, because a random start
+  // state means nothing before it. The partition's reset pipeline has no
+  // reset of its own and can start with a single stray low cycle.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+    if (reset_cycles == 3'd4) begin
       checked <= 1'b1;
     end
   end
