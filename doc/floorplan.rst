@@ -109,11 +109,12 @@ keep a strip along the pins. Side by side, the nets of the eastern memory
 would cross the western one's pin edge. The coefficient table is flush with
 the east edge between the two bands and above the pins.
 
-A memory's pin edge is kept at least 1 um from the M5 strap pairs: before it
+Memories are placed on a lattice of the first grid's strap pairs: before it
 is placed, a memory moves away from its pins in steps of 0.432 um until the
-edge is clear of the window that starts at a pair's second strap
-(0.972 + 5.4k um in the partition, 1.512 + 5.4k um at the top) and reaches
-0.312 um past it.
+pin edge is clear of the window that starts at 0.972 + 5.4k um in the
+partition (1.512 + 5.4k um at the top) and reaches 0.312 um past it. At the
+top this keeps the M5 strap pairs at least 1 um from the pins. The
+partition's present grid keeps its straps off the pin edges by itself.
 
 Every macro has a 2.0 um keep-out: no rows are made within it, so no cell can
 be placed there. Beside the pin edge of every memory the rows are cut for a
@@ -135,13 +136,24 @@ Power grid
 layer            shapes                                                     pitch
 ================ ========================================================== ==========
 M1, M2           rails on the rows, 0.018 um
-M5               straps 0.12 um, 0.072 um apart                             5.4 um
+M5, core         straps 0.12 um, 0.072 um apart, offset 1.92 um, stopping   2.7 um
+                 within the keep-out of every memory
+M5, sum banks    straps 0.12 um, 0.072 um apart, over the memory only,      2.7 um
+                 more than 1 um from its pin edge
+M5, delay        straps 0.312 um, 0.096 um apart, over the memory only,     1.08 um
+memories, table  more than 1 um from its pin edge
 M6               straps 0.288 um, 0.096 um apart, out to the outline;       5.4 um
                  the partition's supply pins
 ================ ========================================================== ==========
 
 Vias join M1 to M2, M2 to M5 and M5 to M6. The memories' supply bars on M4
-are joined to the M5 straps that cross them. The partition routes signals on
+are joined to the M5 straps that cross them, which meet M6 above. The delay
+memories and the coefficient table draw 3.6 to 7 mW each, five to ten times
+a sum bank, so their straps are wider and closer. The core straps are placed
+so that a pair lies within 0.8 um of every row end beside a memory. With this
+grid the static drop at the workload's power is 0.32% on VDD and 0.31% on
+VSS against the partition's share of 0.4% (run part-8, with the memories'
+power from the specification's estimates). The partition routes signals on
 M2 to M6.
 
 Top

@@ -13,3 +13,4 @@ top-5,hif_top,routed,-236.2,-29440.0,10.3,0,0,12830.8
 top-6,hif_top,routed,-494.1,-5659.0,10.7,0,0,12847.7
 part-7,hif_partition,routed,5.8,0.0,7.6,0,0,14643.1
 top-7,hif_top,routed,-186.1,-21790.0,-1.1,0,0,13023.0
+part-8,hif_partition,routed,6.9,0.0,9.9,0,0,14642.8

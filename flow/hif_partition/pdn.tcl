@@ -5,12 +5,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M5 pairs stand 1.62 um east of the memories' placement lattice
+# (strap_offset), which puts a pair within 0.8 um of every row end beside a
+# memory. Rails that ran 2.2 um past their last strap dropped 3 to 4 mV
+# under the memory clock buffers there.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.92
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# memories: their M4 supply bars meet the M5 straps above them
-define_pdn_grid -name memories -macro -default -halo [list $macro_halo $macro_halo] -voltage_domains CORE
+# Every memory has M5 straps of its own across its M4 supply bars, more than
+# 1 um from its pin edge. The core straps stop within the halo on either side
+# of a memory, so none comes near the pins.
+define_pdn_grid -name memories -macro -default -halo [list $macro_halo 0] -voltage_domains CORE
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+# The delay memories and the coefficient table draw 3.6 to 7 mW each, five
+# to ten times a sum bank, so their straps are wider and 1.08 um apart.
+define_pdn_grid -name dense_memories -macro -cells {fakeregfile_.* fakeram7_.*} \
+  -halo [list $macro_halo 0] -voltage_domains CORE
+add_pdn_stripe -grid dense_memories -layer M5 -width 0.312 -spacing 0.096 -pitch 1.08 -offset 1.3
+add_pdn_connect -grid dense_memories -layers {M4 M5}
+add_pdn_connect -grid dense_memories -layers {M5 M6}

@@ -1,4 +1,5 @@
 set place_density 0.70
+set keep_port_buffers 1
 
 # root clock gate and its enable flop at the clock pin
 set root_clock_port clk_core

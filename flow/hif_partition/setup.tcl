@@ -12,9 +12,10 @@ set outline_grid_y 2.16
 # macros and taps
 set macro_halo 2.0
 set pin_keepout 3.0
-# A memory's pin edge keeps strap_clearance from a window that starts at the
-# second strap of each M5 pair (strap_offset + k strap_pitch) and reaches
-# strap_pair_width past it
+# A memory's pin edge keeps strap_clearance from a window that starts at
+# strap_offset + k strap_pitch and reaches strap_pair_width past it. The
+# lattice follows the first grid's M5 pairs. The present grid's core straps
+# are set against it (pdn.tcl), so a change here moves both.
 set strap_offset 0.972
 set strap_pitch 5.4
 set strap_pair_width 0.312
