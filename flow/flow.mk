@@ -151,11 +151,19 @@ $(BUILD)/%/routed.def: $(BUILD)/%/grt.def flow/lib/route.tcl
 	@$(call level_env,$*) $(PNR_ROUTE) -log $(@D)/route.log flow/lib/route.tcl > /dev/null || (tail -5 $(@D)/route.log; exit 1)
 	@cat $(@D)/route_metrics.txt
 
+# The routed repair runs a round for each mode, the first from the routed
+# layout. The top repeats both: the second functional round takes back
+# shift-mode hold buffers that cost functional setup, and the second shift
+# round mends the few shift holds that this leaves.
+ECO_ROUNDS_hif_partition = func shift
+ECO_ROUNDS_hif_top = func shift func_final shift_final
+
 $(BUILD)/%/eco.def: $(BUILD)/%/routed.def flow/lib/eco.tcl flow/%/eco.tcl
 	@echo eco $*
-	@$(call level_env,$*) ECO_MODE=func $(PNR_ROUTE) -log $(@D)/eco.log flow/lib/eco.tcl > /dev/null || (tail -5 $(@D)/eco.log; exit 1)
-	@$(call level_env,$*) ECO_MODE=shift $(PNR_ROUTE) -log $(@D)/eco_shift.log flow/lib/eco.tcl > /dev/null || (tail -5 $(@D)/eco_shift.log; exit 1)
-	@cat $(@D)/eco_func_metrics.txt $(@D)/eco_shift_metrics.txt
+	@from=routed; for round in $(ECO_ROUNDS_$*); do \
+	  $(call level_env,$*) ECO_MODE=$${round%_final} ECO_ROUND=$$round ECO_FROM=$$from \
+	    $(PNR_ROUTE) -log $(@D)/eco_$$round.log flow/lib/eco.tcl > /dev/null || (tail -5 $(@D)/eco_$$round.log; exit 1); \
+	  cat $(@D)/eco_$${round}_metrics.txt; from=eco; done
 
 $(BUILD)/%/final.def: $(BUILD)/%/eco.def flow/lib/final.tcl
 	@echo final $*

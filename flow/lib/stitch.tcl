@@ -281,6 +281,7 @@ proc iterm_location {iterm} {
 }
 
 set level_index 0
+set enable_buffers {}
 foreach {bin buffer_master} $scan_enable_levels {
   if {[llength $loads] <= $scan_enable_port_fanout} {
     break
@@ -313,6 +314,7 @@ foreach {bin buffer_master} $scan_enable_levels {
     set y [expr {$sum_y / [llength $members]}]
     $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
     $buffer setPlacementStatus PLACED
+    lappend enable_buffers $buffer
     lappend next [$buffer findITerm A]
     incr count
   }
@@ -322,6 +324,12 @@ foreach {bin buffer_master} $scan_enable_levels {
 foreach iterm $loads {
   $iterm disconnect
   $iterm connect $enable_net
+}
+
+# Later repairs see scan_en's slack in func only and would shrink the
+# tree's buffers below what the slew limit needs.
+foreach buffer $enable_buffers {
+  $buffer setDoNotTouch 1
 }
 connect_supplies
 puts "scan: [llength $order] flops and [dict size $heads] head flops in $chain_count chains"
