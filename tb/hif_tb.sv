@@ -908,6 +908,10 @@ module hif_tb;
     mbist_run(3, 5, 63, 0, 32'h120, "u_partition_2.");
 
     mbist_run(5, 45, 61, 0, 32'h3E0);
+
+    // lane 0's 64-word memory alone, so that lane 1's compare cannot cover for it
+    mbist_run(5, 12, 40, 1, 32'h3E0, "g_lane[0].u_lane.u_a2.g_ram_64");
+
     mbist_run(0, 0, 0, 1, 32'h0);
     loaded_table = -1;
     reg_write(IRQ_ENABLE, 0);
