@@ -24,8 +24,8 @@ target                            result
                                   the functional and then the shift mode
 ``grt-LEVEL``                     ``build/LEVEL/grt.{odb,def}``: global route, repair, route again
 ``route-LEVEL``                   ``build/LEVEL/routed.{odb,def}``: detailed route, ``route_drc.rpt``
-``eco-LEVEL``                     ``build/LEVEL/eco.{odb,def}``: the level's ``eco.tcl`` on extracted
-                                  wires, a functional and a shift round
+``eco-LEVEL``                     ``build/LEVEL/eco.{odb,def}``: routed repair on extracted wires,
+                                  functional and shift rounds
 ``final-LEVEL``                   ``build/LEVEL/final.{odb,def,v,spef}``: fill, checks, extraction,
                                   ``final_clock.rpt``
 ``gds-LEVEL``                     ``build/LEVEL/final.gds``
@@ -344,10 +344,16 @@ from M4, with the platform's 0.25 global routing adjustment. A global route
 that leaves an edge without a free track stops the stage. Repair on global
 routes is followed by a second global route, and detailed routing starts
 from a fresh global route of the saved stage. The last violations are left to
-the level's ``eco.tcl`` on the routed database, which repairs on extracted
-wires (rules ``rcx_patterns.rules``) and reroutes what it changed, in a
-functional round and then a shift round. At the top it first removes the
-hold buffers that the estimated rounds left on paths that miss setup.
+the routed repair on the routed database, which repairs on extracted wires
+(rules ``rcx_patterns.rules``, with the kit's via resistances set on the cut
+layers) and reroutes what it changed. The partition runs a functional round
+and then a shift round. The top runs functional, shift, functional and
+shift again, because a shift round cannot see functional setup and its hold
+buffers landed on the sensor port's data paths (run top-8). The shift rounds
+at the top mend hold alone. Before each functional round the top removes the
+hold buffers on paths that miss setup. Every routed report reads the SPEF
+that the stage extracted back into the timer, because extraction alone
+leaves the timer without wires.
 
 The final stage fills the rows with the filler cells of all three threshold
 flavours, checks placement, antennas (ASAP7 has no rules) and the router's

@@ -3,5 +3,6 @@
 # functional setup, finds the paths the two modes share already padded
 # and repairs the scan paths alone.
 set routed_rounds 2
+set routed_setup_margin 0
 set routed_hold_margin 5
 set routed_design_repair 1

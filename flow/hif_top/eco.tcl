@@ -25,5 +25,8 @@ if {$mode eq "func"} {
 # because it cannot see functional setup: its repeaters on the long spine
 # nets took run top-8's functional setup from -15 to -253 ps.
 set routed_rounds 3
+# The routed repair's own extraction reads a few ps kinder than sign-off's
+# (run top-8: +4.5 ps against -1.2 ps), so functional setup keeps 5 ps.
+set routed_setup_margin [expr {$mode eq "func" ? 5 : 0}]
 set routed_hold_margin [expr {$mode eq "func" ? 2 : 0}]
 set routed_design_repair [expr {$mode eq "func"}]
