@@ -1,5 +1,5 @@
 # the layout tool's routed repair, with the stage's rounds and margins
-set routed_options [list -rounds $::routed_rounds -setup_margin 0 -hold_margin $::routed_hold_margin \
+set routed_options [list -rounds $::routed_rounds -setup_margin $::routed_setup_margin -hold_margin $::routed_hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]]
 if {!$::routed_design_repair} {
   lappend routed_options -skip_design
