@@ -14,3 +14,4 @@ top-6,hif_top,routed,-494.1,-5659.0,10.7,0,0,12847.7
 part-7,hif_partition,routed,5.8,0.0,7.6,0,0,14643.1
 top-7,hif_top,routed,-186.1,-21790.0,-1.1,0,0,13023.0
 part-8,hif_partition,routed,6.9,0.0,9.9,0,0,14642.8
+top-8,hif_top,routed,-1.2,-1.7,8.6,0,0,14976.5

@@ -68,19 +68,28 @@ round mends what that leaves.
 Sign-off
 --------
 
-============================================ ============ ============ ============
-figure                                       top-7        top-8 first  top-8 last
-============================================ ============ ============ ============
-setup WNS, func SS (ps)                      -173.4       -240.3       met
-setup WNS at output ports, func SS (ps)      -186.1       met          met
-failing setup endpoints, func SS             552          283          0
-hold WNS (ps)                                -1.1         +9.4         -0.2
-electrical                                   pass         pass         39 pins
-============================================ ============ ============ ============
+The builds below were judged by sign-off's slack and electrical checks (and
+routing, which passed with no violation in each).
 
-In the last judged build the only misses were 0.18 ps of hold at the fast
-corner in shift, from ``u_regfile.irq`` into the first stage of the
-``hclk`` synchronizer, and a slew of 334 ps (limit 320 ps) on 39 ``scan_en``
-pins of the AHB slave. A repair had shrunk that leaf of the ``scan_en`` tree
-from BUFx4 to BUFx2. The tree's buffers are now kept from later repairs, and
-the second shift round covers the hold.
+============================================ ============ ============ ============ ============
+figure                                       top-7        first        fifth        last
+============================================ ============ ============ ============ ============
+setup WNS, func SS (ps)                      -173.4       -240.3       met          -1.2
+setup WNS at output ports, func SS (ps)      -186.1       met          met          met
+failing setup endpoints, func SS             552          283          0            2
+hold WNS (ps)                                -1.1         +9.4         -0.2         +8.6
+electrical                                   pass         pass         39 pins      pass
+cells                                        100,531      112,370      114,818      120,204
+============================================ ============ ============ ============ ============
+
+The fifth build missed only 0.18 ps of hold at the fast corner in shift,
+from ``u_regfile.irq`` into the first stage of the ``hclk`` synchronizer,
+and a slew of 334 ps (limit 320 ps) on 39 ``scan_en`` pins of the AHB slave.
+A repair had shrunk that leaf of the ``scan_en`` tree from BUFx4 to BUFx2.
+The tree's buffers are now kept from later repairs, and a second shift round
+covers the hold. The last build then missed 1.2 ps of setup on two paths
+from ``image_ready`` to the output register, where the flow's final stage
+read +4.5 ps, so the functional rounds now keep 5 ps of setup in hand.
+
+Not judged in this run: power, IR drop, clocks, DRC and LVS, which wait for a
+whole run of the top on the partition of run part-9.
