@@ -29,7 +29,13 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/placed.def
 	$(SIGNOFF_RUN) signoff/$*.toml --early $< --out $(REPORTS)/$*.early
 
 # whole sign-off, the partition first since the top reads its report
-signoff: $(addprefix signoff-,$(LEVELS))
+# the whole sign-off of each level, then the project's own checks on the same
+# layouts; make -k signoff runs every part and lists each that failed
+OWN_CHECKS = check-fourstate check-sram-enables check-power check-vt check-scan check-flat \
+  $(addprefix check-floorplan-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+
+$(OWN_CHECKS): | $(addprefix gds-,$(LEVELS))
 
 signoff-hif_top: signoff-hif_partition
 

@@ -75,10 +75,10 @@ tools listed in `tools/README.rst`, Verilator 5, OpenROAD, KLayout and Python
 | `make bench` | `signoff run --only design,bench` at both levels |
 | `make place` | synthesis, floorplan, scan flops and placement of both levels, partition first |
 | `make gds-hif_partition views gds-hif_top` | clock tree, routing, routed ECO and GDS, with the partition's views for the top |
-| `make check-fourstate check-sram-enables check-power check-vt check-scan` | the project's own checks |
+| `make check-fourstate check-sram-enables check-power check-vt check-scan check-flat` | the project's own checks, on the latest layouts |
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | the sign-off command's early checks on each level's placed layout |
-| `make signoff` | rebuilds every level from a clean checkout and runs the whole sign-off and the project's own checks |
+| `make -k signoff` | rebuilds every level from a clean checkout, runs the whole sign-off of each level and then the project's own checks, and lists each part that failed |
 | `bash .ci/run` | what CI runs on every landing |
 
 Build outputs go to `build/`, which is never committed.
