@@ -35,8 +35,6 @@ OWN_CHECKS = check-fourstate check-sram-enables check-power check-vt check-scan 
   $(addprefix check-floorplan-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
 
-$(OWN_CHECKS): | $(addprefix gds-,$(LEVELS))
-
 signoff-hif_top: signoff-hif_partition
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-% check-lists
