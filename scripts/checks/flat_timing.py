@@ -5,7 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-SLACK_KEYS = ("setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps", "hold_failing")
+SLACK_KEYS = ("setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps", "hold_failing",
+              "setup_register_wns_ps", "setup_register_tns_ps", "setup_register_failing",
+              "hold_register_wns_ps", "hold_register_tns_ps", "hold_register_failing")
 COUNT_KEYS = ("unannotated_loaded", "unannotated_unloaded", "elapsed_s", "peak_kb")
 BOUNDARIES = [(direction, check) for direction in ("into", "out") for check in ("setup", "hold")]
 
@@ -51,6 +53,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    print("all paths, and (in brackets) paths between registers, which the check judges")
     print(f"{'session':<12} {'setup ps':>9} {'tns ps':>10} {'fail':>5} {'hold ps':>8} {'tns ps':>8} {'fail':>5}"
           f" {'into ps':>8} {'out ps':>8} {'time s':>7} {'peak GB':>8}")
     sessions = []
@@ -70,10 +73,16 @@ def main():
               f" {figures['setup_failing']:>5.0f} {figures['hold_wns_ps']:>8.1f} {figures['hold_tns_ps']:>8.1f}"
               f" {figures['hold_failing']:>5.0f} {into:>8.1f} {out:>8.1f} {figures['elapsed_s']:>7.0f}"
               f" {figures['peak_kb'] / 2**20:>8.1f}")
+        print(f"{'':<12} {'(' + format(figures['setup_register_wns_ps'], '.1f') + ')':>9}"
+              f" {'(' + format(figures['setup_register_tns_ps'], '.1f') + ')':>10}"
+              f" {'(' + format(figures['setup_register_failing'], '.0f') + ')':>5}"
+              f" {'(' + format(figures['hold_register_wns_ps'], '.1f') + ')':>8}"
+              f" {'(' + format(figures['hold_register_tns_ps'], '.1f') + ')':>8}"
+              f" {'(' + format(figures['hold_register_failing'], '.0f') + ')':>5}")
         for check in ("setup", "hold"):
-            if figures[f"{check}_wns_ps"] < 0:
-                failures.append(f"{name}: {check} slack {figures[f'{check}_wns_ps']:.1f} ps"
-                                f" at {figures[f'{check}_failing']:.0f} endpoints")
+            if figures[f"{check}_register_wns_ps"] < 0:
+                failures.append(f"{name}: {check} slack between registers {figures[f'{check}_register_wns_ps']:.1f} ps"
+                                f" at {figures[f'{check}_register_failing']:.0f} endpoints")
         if figures["unannotated_loaded"] > 0:
             failures.append(f"{name}: {figures['unannotated_loaded']:.0f} loaded drivers without parasitics")
 

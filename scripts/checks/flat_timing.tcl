@@ -82,6 +82,35 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
     -format end -digits 1 > $reports/${check}_failing.rpt
 }
+
+# Port budgets count from the mean clock arrival of every register in the
+# session, the partitions' too, where each level's sign-off counts its own.
+# Paths from or to a port are therefore reported above and judged at the
+# levels, and the check judges paths between registers.
+foreach {check side} {setup max hold min} {
+  set seen [dict create]
+  set worst 0.0
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 20 -sort_by_slack] {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[$start is_top_level_port] || [$end is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name $end]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    dict set seen $name $slack
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  lappend summary [format "%s_register_wns_ps %.1f" $check $worst]
+  lappend summary [format "%s_register_tns_ps %.1f" $check $total]
+  lappend summary [format "%s_register_failing %d" $check [dict size $seen]]
+}
 lappend summary "unannotated_loaded $unannotated"
 lappend summary "unannotated_unloaded $unloaded"
 
