@@ -321,8 +321,9 @@ module hif_tm (
   // word, so that no register drives banks across the whole spine. A copy
   // loads whenever its source holds a word, because the word of a granted
   // write is the one still in the source in the grant's cycle.
-  logic [255:0] queue_copy [4];
-  logic [255:0] raw_copy [4];
+  // packed, since each copy has a clock of its own
+  logic [3:0][255:0] queue_copy;
+  logic [3:0][255:0] raw_copy;
 
   for (genvar g = 0; g < 4; g++) begin : g_copy
     logic clk_queue_copy;
