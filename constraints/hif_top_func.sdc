@@ -66,9 +66,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # groups in mid-outline. With scan_en and test_mode at 0 every scan input
 # reaches only deselected inputs of scan flops and chain heads: equivalence
 # of each level's final netlist with its RTL, which reads no scan input in
-# this mode, proves that no register depends on them. Setup is not checked
-# from these ports here, and hold still is.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# this mode, proves that no register depends on them. Their setup is
+# therefore checked over two cycles, and hold at the same edge as before.
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 
 # resets
 # rst_core_n and hresetn are asserted at any time and released through the

@@ -186,8 +186,8 @@ Exceptions
 ----------
 
 These are all the exceptions of both levels. Hold checks are cut only where
-a maximum delay bounds the same paths, and one setup check is cut where the
-paths carry nothing in that mode.
+a maximum delay bounds the same paths, and one multicycle path widens setup
+where the paths carry nothing in that mode.
 
 =========================================== ======== ================================================
 exception                                   mode     reason
@@ -197,13 +197,14 @@ exception                                   mode     reason
                                                      not bypassed.
 ``scan_en`` held at 0                       func     Low outside scan. Shift paths are timed in
                                                      ``shift``.
-no setup check from ``scan_in``             func     Only deselected inputs of scan flops and chain
-                                                     heads take them while ``scan_en`` and
+two cycles of setup from ``scan_in``,       func     Only deselected inputs of scan flops and chain
+hold at the same edge                                heads take them while ``scan_en`` and
                                                      ``test_mode`` are 0, which the equivalence of
                                                      both levels proves. The 240 um from the south
                                                      pins to the partitions' pin groups does not fit
-                                                     in the 30% that a scan port leaves. Hold is
-                                                     still checked.
+                                                     in the 70% of a cycle that a scan port leaves.
+                                                     A bound stays, so the ports remain synchronous
+                                                     inputs of ``clk_core``.
 ``test_mode`` held at 1                     shift    Tied high by the tester, so ``clk_core`` clocks
                                                      the ``hclk`` domain and the reset pins drive the
                                                      synchronized resets.
