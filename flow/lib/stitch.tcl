@@ -161,16 +161,27 @@ if {$scan_walk eq "bands"} {
       incr position
     }
 
-    # each domain of the strip walks its own loop, so the chain changes
-    # clock tree as seldom as the bands walk does
+    # Each domain of the strip walks its own loop, so the chain changes
+    # clock tree as seldom as the bands walk does. The scan ports are timed
+    # against the first domain, so its southmost unit is kept back to end
+    # the chain after the other domains' loops.
+    set last {}
     foreach domain_index [lsort -integer -unique [lmap unit $strip {lindex $unit 0}]] {
       set part [lsort -real -index 4 [lsearch -all -inline -index 0 -integer $strip $domain_index]]
       set half [expr {[llength $part] / 2}]
       set west [lsort -real -increasing -index 5 [lrange $part 0 [expr {$half - 1}]]]
       set east [lsort -real -decreasing -index 5 [lrange $part $half end]]
-      foreach unit [concat $west $east] {
+      set loop [concat $west $east]
+      if {$domain_index == 0 && [llength $loop] > 1} {
+        set last [lindex $loop end]
+        set loop [lrange $loop 0 end-1]
+      }
+      foreach unit $loop {
         lappend order {*}[lindex $unit 3]
       }
+    }
+    if {$last ne ""} {
+      lappend order {*}[lindex $last 3]
     }
   }
 } else {
