@@ -70,6 +70,11 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # therefore checked over two cycles, and hold at the same edge as before.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+# The partitions' chain heads load only while test_mode is 1, so in this
+# mode their outputs hold, as the same equivalence shows. Their 240 um to
+# the south pins is checked over two cycles, and hold at the same edge.
+set_multicycle_path -setup 2 -through [get_pins {u_partition_*/scan_out[*]}]
+set_multicycle_path -hold 1 -through [get_pins {u_partition_*/scan_out[*]}]
 
 # resets
 # rst_core_n and hresetn are asserted at any time and released through the

@@ -186,7 +186,7 @@ Exceptions
 ----------
 
 These are all the exceptions of both levels. Hold checks are cut only where
-a maximum delay bounds the same paths, and one multicycle path widens setup
+a maximum delay bounds the same paths, and two multicycle paths widen setup
 where the paths carry nothing in that mode.
 
 =========================================== ======== ================================================
@@ -205,6 +205,10 @@ hold at the same edge                                heads take them while ``sca
                                                      in the 70% of a cycle that a scan port leaves.
                                                      A bound stays, so the ports remain synchronous
                                                      inputs of ``clk_core``.
+two cycles of setup through the             func     The partitions' chain heads load only while
+partitions' ``scan_out`` pins, hold at                ``test_mode`` is 1 and hold in this mode, which
+the same edge                                        the same equivalence shows. They are 240 um
+                                                     from the south pins.
 ``test_mode`` held at 1                     shift    Tied high by the tester, so ``clk_core`` clocks
                                                      the ``hclk`` domain and the reset pins drive the
                                                      synchronized resets.
