@@ -29,4 +29,7 @@ set routed_rounds 3
 # (run top-8: +4.5 ps against -1.2 ps), so functional setup keeps 5 ps.
 set routed_setup_margin [expr {$mode eq "func" ? 5 : 0}]
 set routed_hold_margin [expr {$mode eq "func" ? 2 : 0}]
-set routed_design_repair [expr {$mode eq "func"}]
+# Slew and load are not repaired in either mode: in run top-10 every
+# functional round that repaired them lost 60 to 80 ps of setup and was
+# undone, while sign-off's electrical check passed without them.
+set routed_design_repair 0

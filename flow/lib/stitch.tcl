@@ -168,14 +168,15 @@ if {$scan_walk eq "bands"} {
     set last {}
     foreach domain_index [lsort -integer -unique [lmap unit $strip {lindex $unit 0}]] {
       set part [lsort -real -index 4 [lsearch -all -inline -index 0 -integer $strip $domain_index]]
+      if {$domain_index == 0 && [llength $part] > 1} {
+        set south [lindex [lsort -real -index 5 $part] 0]
+        set last $south
+        set part [lsearch -all -inline -not -exact $part $south]
+      }
       set half [expr {[llength $part] / 2}]
       set west [lsort -real -increasing -index 5 [lrange $part 0 [expr {$half - 1}]]]
       set east [lsort -real -decreasing -index 5 [lrange $part $half end]]
       set loop [concat $west $east]
-      if {$domain_index == 0 && [llength $loop] > 1} {
-        set last [lindex $loop end]
-        set loop [lrange $loop 0 end-1]
-      }
       foreach unit $loop {
         lappend order {*}[lindex $unit 3]
       }
