@@ -357,27 +357,26 @@ top, through each partition   4 x 16    1,197 to 1,198
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-``check-flat`` passes on the final layouts of runs top-9 and part-9 (the
-commit that declares the RTL frozen). No path between registers misses
-setup or hold in any session. Each session took about 17 s and at most
-2.3 GB.
+``check-flat`` passes on the final layouts of runs part-9 and top-10, at
+the RTL freeze. No path between registers misses setup or hold in any
+session. Each session took about 15 s and at most 2.3 GB.
 
 ============ ========== =========== ========= ========= ========= =========
 session      setup ps   setup TNS   failing   hold ps   hold TNS  failing
 ============ ========== =========== ========= ========= ========= =========
-func slow    -45.0      -630.9      58        -24.6     -1,319.9  103
-func fast    139.7      0           0         -29.4     -2,846.3  150
-shift slow   4,761.6    0           0         -21.5     -1,019.6  94
-shift fast   5,899.4    0           0         -29.1     -2,817.3  151
+func slow    -53.2      -1,044.3    60        -27.8     -1,626.7  197
+func fast    129.5      0           0         -24.7     -3,567.6  350
+shift slow   4,891.0    0           0         -27.8     -1,626.7  197
+shift fast   5,944.4    0           0         -32.4     -3,859.9  358
 ============ ========== =========== ========= ========= ========= =========
 
 Every failing endpoint in the table is on a path from or to a top port:
 ``scan_out``, ``image_data``, ``image_eof`` and ``sensor_ready`` at setup,
-and the sensor and image port registers and the first flops of two scan
-chains at hold. Those paths count from the whole chip's mean arrival here,
-which the partitions' registers pull 65 ps earlier than the top's own at the
-slow corner, and the top's sign-off, which counts from its own registers,
-meets them.
+and the sensor and image port registers and the first flops of scan chains
+at hold. Those paths count from the whole chip's mean arrival here, which
+the partitions' registers pull 76 ps earlier than the top's own at the slow
+corner, and the top's sign-off, which counts from its own registers, meets
+them.
 
 Clock arrival of ``clk_core`` in ``func`` (ps). ``shift`` gives the same
 figures for ``clk_test``, which reaches the 93 ``hclk`` registers as well.
@@ -387,29 +386,30 @@ registers      count     slow                            fast
 -------------- --------- ------------------------------- -------------------------------
 \                         min     max     mean    skew    min     max     mean    skew
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
-whole chip     91,414    488.1   631.8   512.2   143.7   307.0   397.5   326.9   90.5
-top's own      14,710    551.1   631.8   576.9   80.8    344.2   397.5   368.5   53.4
-u_partition_0  19,176    488.3   593.3   497.2   105.0   307.2   376.5   316.8   69.2
+whole chip     91,414    549.0   704.6   574.0   155.5   345.8   452.0   366.0   106.3
+top's own      14,710    629.8   704.6   650.1   74.8    398.0   452.0   411.5   54.0
+u_partition_0  19,176    551.5   656.5   560.4   105.0   349.1   418.4   358.7   69.2
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
 
-The other three copies lie within 6 ps of ``u_partition_0``. The partitions'
-mean arrival is about 80 ps ahead of the top's at the slow corner and 52 ps
+The other three copies lie within 3 ps of ``u_partition_0``. The partitions'
+mean arrival is about 90 ps ahead of the top's at the slow corner and 55 ps
 at the fast corner, against the 30 ps that the constraints allow between them
 (Constraints, Partition ports). The boundary paths still meet both checks,
-with the least margin on the setup of ``image_ready`` into partition 1
-(9.0 ps, slow). The 93 ``hclk`` registers arrive between 239.1 and 247.8 ps
-(slow) and between 148.6 and 156.7 ps (fast).
+with the least margin on the partitions' image data into the top's port
+registers (12.6 ps, slow). The 93 ``hclk`` registers arrive between 224.1
+and 237.9 ps (slow) and between 144.1 and 157.0 ps (fast).
 
 Worst paths across the partition boundary in ``func``:
 
 ========= ====== ====== ======== ===================================================================
 through   check  corner slack ps path
 ========= ====== ====== ======== ===================================================================
-input     setup  slow   9.0      ``u_image_out.part_image_ready[1]`` to ``u_partition_1/image_ready_q``
-output    setup  slow   -17.1    ``u_partition_0/scan_out[14]$_DFFE_PP_`` to the port ``scan_out[22]``
-input     hold   fast   87.1     ``g_partition[3].u_port.part_rst_n`` to ``u_partition_3/rst_n_q``
-output    hold   fast   40.4     ``u_partition_2/u_detect.u_drain.image_data[111]`` to
-                                 ``u_image_out.g_port[2].data_q[111]``
+input     setup  slow   18.7     ``u_image_out.part_image_ready[1]`` to ``u_partition_1/image_ready_q``
+output    setup  slow   12.6     ``u_partition_1/u_detect.u_drain.image_data[7]`` to
+                                 ``u_image_out.g_port[1].data_q[7]``
+input     hold   fast   109.2    ``g_partition[0].u_port.part_rst_n`` to ``u_partition_0/rst_n_q``
+output    hold   fast   38.3     ``u_partition_2/u_detect.u_drain.image_data[20]`` to
+                                 ``u_image_out.g_port[2].data_q[20]``
 ========= ====== ====== ======== ===================================================================
 
 Failures seen

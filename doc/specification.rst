@@ -427,3 +427,19 @@ over its estimate of 28,000 cells, mostly the 4,096 column read registers and
 the lane deskew of the transpose memory, and its planned size is taken as
 42,000 cells. Both stay within the specification's ceilings (148,000 and
 56,000 cells).
+
+The RTL at freeze (below) synthesizes to 79,236 cells for the partition and
+41,998 for the top's own logic.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``ce46e16``, after the timing closure of the
+top at the slow corner (runs top-8 to top-10) and the gate-level runs from
+random starts. The last changes were the write word copies at each column
+pair, the central read register (the read path now uses all five cycles
+that it is allowed), the registered selects and enables along the spine,
+the port registers that take ``sensor_valid`` and ``image_ready`` at their
+data inputs, and the assertion guards of the partition. From here on the RTL
+changes only as an ECO patch applied to a copy, with a sign-off configuration
+of its own.

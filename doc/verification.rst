@@ -86,3 +86,25 @@ watchdog. Together they cover:
 Assertions in the bench and in the RTL: no SRAM is enabled in a cycle
 without an access, no TM bank is asked for two accesses in one cycle, and
 every TM write word holds one bin.
+
+Completeness
+------------
+
+The sign-off command measures how much of the RTL the twelve runs reach and
+how many drawn mutants they catch, at each level.
+
+=================================== ================ ================ =========================
+measure                             partition        top              bar
+=================================== ================ ================ =========================
+lines reached                       99.8%            99.4%            90%
+branches reached                    99.5%            98.8%            90%
+mutants caught, over all modules    27 of 30         26 of 30         26 of 30
+mutants caught, control logic       13 of 20         16 of 20         14 of 20
+=================================== ================ ================ =========================
+
+Coverage runs in CI at both levels. The seven control mutants that survive in
+the partition were traced one by one: each changes a register that is loaded
+again before it is used, or a clock enable, and none changes what the ports
+show under the stimulus that the specification allows. They stay listed as
+open. The bench also runs on the synthesized and final netlists of both
+levels from three random start states and from all ones.
