@@ -1,5 +1,4 @@
 set place_density 0.70
-set port_buffer_cell BUFx4_ASAP7_75t_R
 set keep_port_buffers 1
 
 # root clock gate and its enable flop at the clock pin

@@ -16,11 +16,11 @@ write_stage global_place
 estimate_parasitics -placement
 buffer_ports
 
-# An input that buffer_ports passes over (the top's hresetn, which also
-# feeds the test bypass of its reset synchronizer) gets a buffer of its own,
-# kept from later repairs, which would take it off the port again.
+# In a level that names a port_buffer_cell, an input that buffer_ports
+# passes over (the top's hresetn, which also feeds the test bypass of its
+# reset synchronizer) gets a buffer of its own.
 set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
-foreach port [[block] getBTerms] {
+foreach port [expr {[info exists port_buffer_cell] ? [[block] getBTerms] : {}}] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} {
     continue
