@@ -25,8 +25,9 @@ findings had been fixed for the next build.
         fail drop/VSS: 2.2319 % (at most 2), 15.6 mV at u_partition_2 (394.2, 380.649)
   FAIL  exceptions   1 of 3 items passed
 
-Slack passed in both modes at every corner, the first time at the top, and
-so did the gate-level runs from random starts.
+Slack passed in both modes at every corner, the first time at the top
+(setup +6.7 ps in func at the slow corner, hold +7.9 ps at the fast corner
+in shift), and so did the gate-level runs from random starts.
 
 The findings and their fixes, each in the build of run top-10:
 

@@ -13,12 +13,13 @@ the image sum), 52 SRAMs in all.
 
 <img src="doc/images/hif_top_routed.png" width="240" alt="hif_top, routed, with its four partitions and the transpose memory spine">
 
-The design is **not signed off**. Both levels are routed to GDS at full size.
-The partition passes sign-off's timing, electrical, routing, DRC, LVS and
-clock checks; the top still misses setup at the slow corner on its transpose
-memory paths and scan ports. The table
-below gives the state of each target, and `signoff/pending` lists every open
-sign-off item with its reason. The RTL is not frozen.
+The design is **not signed off**. Both levels are routed to GDS at full size
+and each has had a whole sign-off run. The partition passes every check but
+the control mutants (13 of 20 caught against 14), whose seven survivors change
+nothing at the ports under the stimulus the specification allows. The top's
+whole run is summarized in `runs/top-10.rst`. The RTL is frozen at commit
+`ce46e16` (Specification, RTL freeze). The table below gives the state of each
+target, and `signoff/pending` lists every open sign-off item with its reason.
 
 ## Targets
 
@@ -29,22 +30,28 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | target | limit | measured | source |
 |---|---|---|---|
 | frame time, back to back | 18,000 cycles | 17,512 cycles | bench `+test=workload`, RTL |
-| `clk_core` setup, SS with 5% OCV | 0.709 ns | partition +6.8 and +5.8 ps; top -107 to -173 ps inside, -186 to -494 ps on scan ports (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
-| hold, all corners | 0 | partition +9.9 and +7.6 ps; top +10.7 and -1.1 ps (open) | sign-off slack, runs part-6, part-7, top-6, top-7 |
-| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-6, part-7, top-6, top-7 |
-| partition DRC, LVS, clocks, routing, electrical | pass | pass | sign-off by group on run part-6 |
-| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` on runs part-6 and top-5 |
-| flops behind clock gates | at least 95% | 99.85% (partition 99.95%, top 99.25%) | `check-vt`, final layouts |
-| SLVT cells | at most 35% | 13.2% (partition 8.9%, top 29.3%) | `check-vt`, final layouts |
-| idle standard-cell power | at most 14% of sustained | 1.3% (4.1 of 325.7 mW) | `check-power`, final netlists (the check itself is open: see `signoff/pending`) |
-| half-rate standard-cell power | at most 62% of sustained | 32.6% | `check-power`, final netlists |
-| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists |
-| scan chains | 16 a partition, 8 at the top, balanced | 16 of 1,197 to 1,198 flops; 8 of 1,558 to 1,559 | `check-scan`, final netlists |
-| static IR drop | 0.4% partition, 2.0% top | partition 1.43% on VDD, 1.36% on VSS (estimate, open); top not measured | sign-off `ir` on run part-6 |
+| `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +12.7 ps; top +9.4 ps | whole sign-off, runs part-9, top-10 |
+| hold, all corners | 0 | partition +5.7 ps; top +5.6 ps | whole sign-off, runs part-9, top-10 |
+| flat timing between registers, both levels together | met | met in both modes at both corners | `check-flat`, runs part-9 and top-10 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-9, top-10 |
+| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels (top DRC: see `runs/top-10.rst`) | whole sign-off, runs part-9, top-10 |
+| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-9, top-10 |
+| gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-9, top-10 |
+| coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.8% (before the last top changes) | sign-off `coverage` (in CI) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 26 and 16 | sign-off `mutants` |
+| static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-9, top-10 |
+| flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-9 and top-10 |
+| SLVT cells | at most 35% | 9.75% (partition 7.9%, top 15.8%) | `check-vt`, final layouts of runs part-9 and top-10 |
+| idle standard-cell power | at most 14% of sustained | 1.3% (4.1 of 325.7 mW) | `check-power` on run top-7's netlists (not repeated since, see `signoff/pending`) |
+| half-rate standard-cell power | at most 62% of sustained | 32.6% | `check-power` on run top-7's netlists |
+| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL at freeze |
+| scan chains | 16 a partition, 8 at the top, balanced | 64 of 1,197 to 1,198 flops; 8 of 1,847 to 1,848 | `check-scan`, final netlists of runs part-9 and top-10 |
 | sign-off | SIGNOFF PASS at both levels | not signed off | `signoff/pending` lists every open item |
 
-Macro power (44.6 mW sustained) rests on the SRAM power estimates of the
-specification and is kept apart from the standard-cell figures above.
+Macro power rests on the SRAM power estimates of the specification and is
+kept apart from the standard-cell figures above. The partition's sign-off
+power at the workload is 123.4 mW, of which 62.7 mW is the memories'
+estimate.
 
 ## Layout of the repository
 
