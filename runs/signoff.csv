@@ -1,0 +1,14 @@
+name,figure,value
+hif_partition,bench_frame_cycles,17512
+hif_partition,cell_area_um2,14640.6
+hif_partition,core_area_um2,29813.4
+hif_partition,die_area_um2,30210.7
+hif_partition,excepted_endpoints,0
+hif_partition,exceptions,3
+hif_partition,hold_slack_ns,0.00574
+hif_partition,period_ns,0.709
+hif_partition,power_mw,123.381
+hif_partition,setup_slack_ns,0.012672
+hif_partition,synth_cells,79236
+hif_partition,timed_endpoints,96599
+hif_partition,wire_length_um,496911
