@@ -29,7 +29,7 @@ buffer on ``hresetn``, and has M8 pairs 12.5 um apart. Its final stage read
 
   PASS  lock, size, structure, design, equiv, crossings, bench, placement, coverage,
         grid, rtl, power, gatesim, lvs, macros, electrical, parasitics, slack, corners,
-        ir, exceptions, clocks, constrained, sdc, routing
+        ir, exceptions, clocks, constrained, sdc, routing, mutants
 
 ================================== ============ ============
 figure                             top-9        top-10
@@ -49,6 +49,8 @@ timed against the partition's Liberty views, and flat timing of both levels
 together (``check-flat``) meets setup and hold on every path between
 registers.
 
-At landing the whole run had not finished its DRC windows, its mutants, and
-the levels and record checks that follow them, so no verdict is recorded
-here for it and ``runs/signoff.csv`` holds the partition's figures alone.
+The mutants caught 27 of 30 over all modules (one more proved equivalent and
+replaced) and 16 of 20 in control logic. At landing the whole run had not
+finished its DRC windows, nor the levels and record checks that follow them,
+so no verdict is recorded here for it and ``runs/signoff.csv`` holds the
+partition's figures alone.

@@ -38,7 +38,7 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-9, top-10 |
 | gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-9, top-10 |
 | coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.8% (before the last top changes) | sign-off `coverage` (in CI) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 26 and 16 | sign-off `mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 27 and 16 | sign-off `mutants`, runs part-9, top-10 |
 | static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-9, top-10 |
 | flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-9 and top-10 |
 | SLVT cells | at most 35% | 9.75% (partition 7.9%, top 15.8%) | `check-vt`, final layouts of runs part-9 and top-10 |
