@@ -50,7 +50,16 @@ together (``check-flat``) meets setup and hold on every path between
 registers.
 
 The mutants caught 27 of 30 over all modules (one more proved equivalent and
-replaced) and 16 of 20 in control logic. At landing the whole run had not
-finished its DRC windows, nor the levels and record checks that follow them,
-so no verdict is recorded here for it and ``runs/signoff.csv`` holds the
-partition's figures alone.
+replaced) and 16 of 20 in control logic. DRC failed, and levels is open on
+the partition's control mutants::
+
+  FAIL  drc          3 of 4 items passed, 5515 s
+        fail rule/M4.W.3: 883 of 'M4 vertical width may not be an even integer multiple
+             of its minimum width' at (118.84, 335.95) in hif_top and 880 more
+        note: the deck ran on 470 of the die's 2346 windows
+  OPEN  levels       0 of 1 items passed
+  SIGNOFF FAIL hif_top (not signed off): 27 passed; failed: drc; open: levels
+
+The markers lie at the pin edge of ``u_partition_0``, where the top's M4
+wires meet the partition's M4 pins. Their cause was not traced before
+landing. The run's figures are in ``runs/signoff.csv``.

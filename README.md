@@ -17,7 +17,8 @@ The design is **not signed off**. Both levels are routed to GDS at full size
 and each has had a whole sign-off run. The partition passes every check but
 the control mutants (13 of 20 caught against 14), whose seven survivors change
 nothing at the ports under the stimulus the specification allows. The top's
-whole run is summarized in `runs/top-10.rst`. The RTL is frozen at commit
+whole run passes 27 checks and fails DRC on 883 markers of one M4 rule at a
+partition's pin edge (`runs/top-10.rst`). The RTL is frozen at commit
 `ce46e16` (Specification, RTL freeze). The table below gives the state of each
 target, and `signoff/pending` lists every open sign-off item with its reason.
 
@@ -34,7 +35,7 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | hold, all corners | 0 | partition +5.7 ps; top +5.6 ps | whole sign-off, runs part-9, top-10 |
 | flat timing between registers, both levels together | met | met in both modes at both corners | `check-flat`, runs part-9 and top-10 |
 | router DRC, overflow | 0 | 0 and 0 at both levels | runs part-9, top-10 |
-| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels (top DRC: see `runs/top-10.rst`) | whole sign-off, runs part-9, top-10 |
+| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels, except 883 top DRC markers of rule M4.W.3 at a partition's pin edge (open) | whole sign-off, runs part-9, top-10 |
 | equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-9, top-10 |
 | gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-9, top-10 |
 | coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.8% (before the last top changes) | sign-off `coverage` (in CI) |
