@@ -19,6 +19,66 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Grid vias that land on a memory's 96 nm supply bar take the bar's height
+# on M4. The memories have no layout, so the landing stands alone, and the
+# rules on M4 to M7 refuse widths of an even multiple of the minimum. Each
+# such landing loses one minimum width, half on either side, which keeps
+# its cuts enclosed.
+set narrowed {}
+foreach via [[block] getVias] {
+  set boxes {}
+  set changed 0
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    set shape [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$layer getType] eq "ROUTING" && [lsearch {M4 M5 M6 M7} [$layer getName]] >= 0} {
+      set minimum [$layer getWidth]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set across [$box getDY]
+      } else {
+        set across [$box getDX]
+      }
+      if {$across % (2 * $minimum) == 0 && $across <= 20 * $minimum} {
+        set half [expr {$minimum / 2}]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          lset shape 2 [expr {[$box yMin] + $half}]
+          lset shape 4 [expr {[$box yMax] - $half}]
+        } else {
+          lset shape 1 [expr {[$box xMin] + $half}]
+          lset shape 3 [expr {[$box xMax] - $half}]
+        }
+        set changed 1
+      }
+    }
+    lappend boxes $shape
+  }
+  if {!$changed} {
+    continue
+  }
+  set replacement [odb::dbVia_create [block] [$via getName]_odd]
+  foreach shape $boxes {
+    odb::dbBox_create $replacement {*}$shape
+  }
+  dict set narrowed $via $replacement
+}
+set moved 0
+foreach net [[block] getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL" || ![dict exists $narrowed [$sbox getBlockVia]]} {
+        continue
+      }
+      set point [$sbox getViaXY]
+      set type [$sbox getWireShapeType]
+      set replacement [dict get $narrowed [$sbox getBlockVia]]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $replacement {*}$point $type
+      incr moved
+    }
+  }
+}
+puts "final: [dict size $narrowed] grid vias narrowed, $moved placed"
+
 # fill, supplies and checks
 filler_placement $fill_cells
 connect_supplies
