@@ -359,6 +359,15 @@ The final stage fills the rows with the filler cells of all three threshold
 flavours, checks placement, antennas (ASAP7 has no rules) and the router's
 rules, writes the netlist without fill and taps, and extracts the SPEF.
 
+Before that, the final stage narrows the M4 landing of each grid via that
+lands on a memory's supply bar. The grid generator sizes the landing to the
+bar, 96 nm high, and the memories have no layout, so the landing stands alone
+in the GDS. The kit's rules refuse an M4 to M7 shape whose width across its
+direction is an even multiple of the minimum (M4.W.3 and its like). Each such
+landing loses one minimum width, half on either side, and still encloses its
+cuts. In the partition these are the 1x4 and 1x5 arrays under the 0.312 um
+straps (2,474 vias). The top's grid has none.
+
 GDS and views
 -------------
 
