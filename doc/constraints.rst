@@ -118,8 +118,11 @@ ports and take the same budget. In ``shift`` every port carries 3 ns, as at
 the top.
 
 The top's flow must deliver the partition's ``clk_core`` pin early by the
-partition's own insertion delay, which its timing views give, so that the
-partition's registers are clocked within 30 ps of the top's mean arrival.
+mean clock latency of the partition's registers behind that pin, so that they
+are clocked within 30 ps of the top's mean arrival. The timing views give
+only the earliest and the latest register (``min_clock_tree_path`` and
+``max_clock_tree_path``, 298 and 418 ps at the slow corner), and the mean
+lies near the earliest (317 ps slow, 194 ps fast).
 
 Resets
 ------

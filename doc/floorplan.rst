@@ -314,9 +314,18 @@ moved to the tree net that brings the memory's clock closest to their median
 arrival. Candidates are the buffers of the memory's own ungated branch within
 60 um of its clock pin (``memory_clock_reach``), and the six best by arrival
 are timed in place, so that the wire to each counts. A clock gate that drives
-memories directly (the partition's sum-bank gate) is made ICGx4 first. At the
-top the partitions stay sinks of the tree, which balances them by the
-insertion delay in their timing views.
+memories directly (the partition's sum-bank gate) is made ICGx4 first.
+
+At the top the partitions stay sinks of the tree. The tree builder balances
+each by the latest register in its timing view, which leaves the partition's
+registers 91 ps (slow) and 54 ps (fast) ahead of the top's mean arrival
+(``block_clock_gap``). Once the memories hang on the tree, BUFx4 SLVT buffers
+are put in front of each partition's ``clk_core`` pin, one at a time, for as
+long as the worse corner comes closer to its gap. Four buffers are used (84
+to 91 ps slow, 52 to 57 ps fast). The gaps must be measured again whenever
+either level's tree changes. Each is the difference between the means in the
+flat clock arrival table (``make check-flat``) plus the delay that
+``cts.log`` prints for the chains.
 
 Once the tree stands, ``::clock_tree_built`` is set and the constraints are
 read again, so the port budgets count from the tree's mean arrival. Setup and

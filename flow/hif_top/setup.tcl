@@ -45,9 +45,13 @@ set scan_enable_levels {6.0 BUFx4_ASAP7_75t_R 40.0 BUFx8_ASAP7_75t_R 200.0 BUFx1
 set scan_enable_port_fanout 8
 
 # clock tree
-# The partitions stay sinks of the tree, with the insertion delay of their
-# timing views.
+# The partitions stay sinks of the tree, which leaves their registers these
+# gaps (ps) ahead of the top's mean arrival. A chain of buffers at each
+# clk_core pin takes them up.
 set tree_blocks {hif_partition}
+set block_clock_gap {slow 91 fast 54}
+set block_clock_pin clk_core
+set block_clock_buffer BUFx4_ASAP7_75t_SL
 set memory_clock_pins {clk wclk rclk}
 set memory_clock_buffer BUFx8_ASAP7_75t_SL
 # reach (um) from a memory's clock pin to the tree buffers it may hang

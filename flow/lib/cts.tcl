@@ -217,6 +217,80 @@ foreach entry $memory_buffers {
 }
 detailed_placement
 
+# The tree builder balances a block by the latest register in its timing
+# view, which leaves most of the block's registers well ahead of the level's
+# own. Where the level gives the gap at each corner (block_clock_gap), a
+# chain of clock buffers goes in front of each block's clock pin, one buffer
+# at a time, for as long as the worst corner comes closer to the gap.
+proc rising_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner $pin}
+  foreach line [split $text \n] {
+    if {[regexp {^\(\S+ \^\) r (\S+):(\S+)} [string trim $line] -> early late] &&
+        [string is double -strict $early] && [string is double -strict $late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "clock: no rising clock arrival at $pin"
+}
+
+proc gap_error {pin start} {
+  set worst 0.0
+  dict for {corner gap} $::block_clock_gap {
+    set delay [expr {[rising_arrival $pin $corner] - [dict get $start $corner]}]
+    set worst [expr {max($worst, abs($delay - $gap))}]
+  }
+  return $worst
+}
+
+if {[info exists block_clock_gap]} {
+  set chain_master [$db findMaster $block_clock_buffer]
+  estimate_parasitics -placement
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_blocks} {
+      continue
+    }
+    set iterm [$inst findITerm $block_clock_pin]
+    set pin [get_pins [$inst getName]/$block_clock_pin]
+    set pin_box [$iterm getBBox]
+    set start [dict create]
+    foreach corner [dict keys $block_clock_gap] {
+      dict set start $corner [rising_arrival $pin $corner]
+    }
+    set error [gap_error $pin $start]
+    set stages 0
+    while 1 {
+      set name [$inst getName]_clock_delay_$stages
+      set buffer [odb::dbInst_create [block] $chain_master ${name}_buf]
+      set net [odb::dbNet_create [block] $name]
+      $net setSigType CLOCK
+      set feed [$iterm getNet]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      $buffer setPlacementStatus PLACED
+      detailed_placement
+      estimate_parasitics -placement
+      set trial [gap_error $pin $start]
+      if {$trial >= $error} {
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        break
+      }
+      set error $trial
+      incr stages
+    }
+    set delays [lmap corner [dict keys $block_clock_gap] {
+      format "%s %.1f" $corner [expr {[rising_arrival $pin $corner] - [dict get $start $corner]}]
+    }]
+    puts "clock: [get_full_name $pin] behind $stages $block_clock_buffer, delay [join $delays {, }], worst error [format %.1f $error]"
+  }
+}
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again once it stands.
 set ::clock_tree_built 1
