@@ -138,6 +138,8 @@ FLAT_PARTITION ?= $(BUILD)/hif_partition
 FLAT_PARTITIONS = u_partition_0 u_partition_1 u_partition_2 u_partition_3
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
 FLAT_TIMEOUT ?= 1800
+# the partitions' registers against the top's own mean arrival (Constraints, Partition ports)
+FLAT_BALANCE_PS = 30
 FLAT_MACROS = $(MACROS_hif_partition) $(MACROS_hif_top)
 FLAT_LIBS_slow = $(STD_LIBS_SLOW)
 FLAT_LIBS_fast = $(STD_LIBS_FAST)
@@ -158,4 +160,4 @@ $(FLAT_DIR)/%.txt: checks-always scripts/checks/flat_timing.tcl
 	  $(PNR) scripts/checks/flat_timing.tcl > $(@D)/$*.log 2>&1 || (tail -3 $(@D)/$*.log; echo "check-flat: $* stopped")
 
 check-flat: $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt) scripts/checks/flat_timing.py
-	@python3 scripts/checks/flat_timing.py $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt)
+	@python3 scripts/checks/flat_timing.py --balance-ps $(FLAT_BALANCE_PS) $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session).txt)

@@ -257,15 +257,17 @@ under a clock only where that clock reaches it in the mode, so the
 The port budgets differ from sign-off's. The SDC measures them from the
 register nearest the mean arrival of all the registers in the session,
 here the whole chip's rather than the top's own (Constraints, Port
-budgets), and the partitions' registers are clocked earlier than the top's.
-Port paths therefore read differently from sign-off's, outputs worse and
-inputs better at setup, and hold at the inputs worse. The summary gives the
-figures of all paths and, apart, those of the paths that start and end at
-registers (memories and partition pins inside the path included). Only the
-second are judged here. Port paths are judged by each level's sign-off.
+budgets). The two differ by the partitions' offset from the top's mean
+arrival, so port paths read slightly differently from sign-off's. The
+summary gives the figures of all paths and, apart, those of the paths that
+start and end at registers (memories and partition pins inside the path
+included). Only the second are judged here. Port paths are judged by each level's sign-off.
 
 The check fails when any session has negative setup or hold slack between
-registers, when a driver with a load has no parasitics, when a session stops
+registers, when a partition's mean clock arrival lies more than 30 ps from
+the mean of the top's own registers under a clock that reaches both
+(``FLAT_BALANCE_PS``, from Constraints, Partition ports), when no clock
+reaches both, when a driver with a load has no parasitics, when a session stops
 or runs longer than ``FLAT_TIMEOUT`` (1800 s), or when a summary lacks a
 figure or holds a line that ``scripts/checks/flat_timing.py`` does not
 understand. Drivers without a load have no parasitics either and are only
@@ -357,26 +359,19 @@ top, through each partition   4 x 16    1,197 to 1,198
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-``check-flat`` passes on the final layouts of runs part-9 and top-10, at
-the RTL freeze. No path between registers misses setup or hold in any
-session. Each session took about 15 s and at most 2.3 GB.
+``check-flat`` passes on the final layouts of run part-9 and of the top
+rebuilt from run top-10's placement with the partition clock chains
+(Floorplan, Clock tree). No path misses setup or hold in any session, port
+paths included. Each session took about 15 s and at most 2.3 GB.
 
 ============ ========== =========== ========= ========= ========= =========
 session      setup ps   setup TNS   failing   hold ps   hold TNS  failing
 ============ ========== =========== ========= ========= ========= =========
-func slow    -53.2      -1,044.3    60        -27.8     -1,626.7  197
-func fast    129.5      0           0         -24.7     -3,567.6  350
-shift slow   4,891.0    0           0         -27.8     -1,626.7  197
-shift fast   5,944.4    0           0         -32.4     -3,859.9  358
+func slow    2.0        0           0         19.4      0         0
+func fast    171.6      0           0         10.4      0         0
+shift slow   4,901.5    0           0         19.8      0         0
+shift fast   5,963.4    0           0         10.2      0         0
 ============ ========== =========== ========= ========= ========= =========
-
-Every failing endpoint in the table is on a path from or to a top port:
-``scan_out``, ``image_data``, ``image_eof`` and ``sensor_ready`` at setup,
-and the sensor and image port registers and the first flops of scan chains
-at hold. Those paths count from the whole chip's mean arrival here, which
-the partitions' registers pull 76 ps earlier than the top's own at the slow
-corner, and the top's sign-off, which counts from its own registers, meets
-them.
 
 Clock arrival of ``clk_core`` in ``func`` (ps). ``shift`` gives the same
 figures for ``clk_test``, which reaches the 93 ``hclk`` registers as well.
@@ -386,30 +381,28 @@ registers      count     slow                            fast
 -------------- --------- ------------------------------- -------------------------------
 \                         min     max     mean    skew    min     max     mean    skew
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
-whole chip     91,414    549.0   704.6   574.0   155.5   345.8   452.0   366.0   106.3
-top's own      14,710    629.8   704.6   650.1   74.8    398.0   452.0   411.5   54.0
-u_partition_0  19,176    551.5   656.5   560.4   105.0   349.1   418.4   358.7   69.2
+whole chip     91,414    623.6   738.1   640.8   114.5   394.9   469.2   407.5   74.3
+top's own      14,710    623.6   699.2   644.9   75.6    394.9   447.8   407.5   53.0
+u_partition_0  19,176    631.6   736.6   640.5   105.0   399.0   468.3   408.6   69.2
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
 
 The other three copies lie within 3 ps of ``u_partition_0``. The partitions'
-mean arrival is about 90 ps ahead of the top's at the slow corner and 55 ps
-at the fast corner, against the 30 ps that the constraints allow between them
-(Constraints, Partition ports). The boundary paths still meet both checks,
-with the least margin on the partitions' image data into the top's port
-registers (12.6 ps, slow). The 93 ``hclk`` registers arrive between 224.1
-and 237.9 ps (slow) and between 144.1 and 157.0 ps (fast).
+mean arrival lies 3 to 6 ps ahead of the top's at the slow corner and within
+2 ps of it at the fast corner, inside the 30 ps that the constraints allow
+(Constraints, Partition ports). The 93 ``hclk`` registers arrive between
+221.5 and 236.5 ps (slow) and between 141.9 and 155.8 ps (fast).
 
 Worst paths across the partition boundary in ``func``:
 
 ========= ====== ====== ======== ===================================================================
 through   check  corner slack ps path
 ========= ====== ====== ======== ===================================================================
-input     setup  slow   18.7     ``u_image_out.part_image_ready[1]`` to ``u_partition_1/image_ready_q``
-output    setup  slow   12.6     ``u_partition_1/u_detect.u_drain.image_data[7]`` to
-                                 ``u_image_out.g_port[1].data_q[7]``
-input     hold   fast   109.2    ``g_partition[0].u_port.part_rst_n`` to ``u_partition_0/rst_n_q``
-output    hold   fast   38.3     ``u_partition_2/u_detect.u_drain.image_data[20]`` to
-                                 ``u_image_out.g_port[2].data_q[20]``
+input     setup  slow   57.2     ``u_image_out.part_image_ready[1]`` to ``u_partition_1/image_ready_q``
+output    setup  slow   6.1      ``u_partition_1/u_detect.u_drain.image_data[81]`` to
+                                 ``u_image_out.g_port[1].data_q[81]``
+input     hold   fast   52.5     ``u_tm.g_spine[0].spine_q[26]`` to ``u_partition_0/tm_rd_data_q[26]``
+output    hold   fast   43.3     ``u_partition_1/u_tm_port.tm_wr_data[29]`` to
+                                 ``u_tm.u_write.g_port[1].g_lane[0].data_q[29]``
 ========= ====== ====== ======== ===================================================================
 
 Failures seen
@@ -433,4 +426,6 @@ check                  fault                                               repor
 ``check-flat``         the partition's SPEF cut to its first 2.5M lines    93,788 loaded drivers without parasitics
 ``check-flat``         a time-out of 5 s                                   no summary, the session did not finish
 ``check-flat``         a summary figure replaced by ``n/a``                line not understood
+``check-flat``         ``u_partition_0``'s mean arrival moved 50 ps later  +45.6 ps from the top's own mean, over 30 ps
+``check-flat``         the partitions' arrival lines taken out (fast)      no clock reaches both the top and a partition
 ====================== =================================================== ===============================================

@@ -50,6 +50,8 @@ def read_summary(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summaries", nargs="+", help="summary of each session")
+    parser.add_argument("--balance-ps", type=float, required=True,
+                        help="largest difference between a partition's mean clock arrival and the top's own")
     args = parser.parse_args()
 
     failures = []
@@ -92,6 +94,24 @@ def main():
     for name, summary in sessions:
         for clock, group, count, low, high, mean, skew in summary["clocks"]:
             print(f"{name:<12} {clock:<10} {group:<14} {count:>9} {low:>8.1f} {high:>8.1f} {mean:>8.1f} {skew:>8.1f}")
+
+    for name, summary in sessions:
+        means = {}
+        for clock, group, count, low, high, mean, skew in summary["clocks"]:
+            means.setdefault(clock, {})[group] = mean
+        balanced = 0
+        for clock, groups in means.items():
+            partitions = {group: mean for group, mean in groups.items() if group.startswith("u_partition")}
+            if "hif_top" not in groups or not partitions:
+                continue
+            balanced += 1
+            for group, mean in partitions.items():
+                offset = mean - groups["hif_top"]
+                if abs(offset) > args.balance_ps:
+                    failures.append(f"{name}: {clock} reaches {group}'s registers {offset:+.1f} ps from the top's"
+                                    f" own mean arrival, more than {args.balance_ps:.0f} ps")
+        if not balanced:
+            failures.append(f"{name}: no clock reaches both the top's own registers and a partition's")
 
     print()
     for name, summary in sessions:
