@@ -102,9 +102,42 @@ mutants caught, over all modules    27 of 30         27 of 30         26 of 30
 mutants caught, control logic       13 of 20         16 of 20         14 of 20
 =================================== ================ ================ =========================
 
-Coverage runs in CI at both levels. The seven control mutants that survive in
-the partition were traced one by one: each changes a register that is loaded
-again before it is used, or a clock enable, and none changes what the ports
-show under the stimulus that the specification allows. They stay listed as
-open. The bench also runs on the synthesized and final netlists of both
-levels from three random start states and from all ones.
+Coverage runs in CI at both levels. The bench also runs on the synthesized
+and final netlists of both levels from three random start states and from all
+ones.
+
+The seven control mutants that survive in the partition were traced one by
+one. Each changes a register that is loaded again before it is used, or only
+keeps a clock running, and none changes what the ports or registers show
+under the stimulus that the specification allows. They stay listed as open.
+The partition's settings (``pass_num``, ``pass_shift``, ``pass_det_shift``
+and ``pass_first``) change only with a pass start or a core reset, and a core
+reset reaches the partition a few cycles later and restarts every lane with a
+first sample, which the reasons below rely on.
+
+=============================================== ===============================================================
+mutant                                          why no port shows it
+=============================================== ===============================================================
+``hif_tm_port`` lane settings load on every     The lane settings take the pass's values one cycle later.
+cycle but ``pass_start``                        The first sample of a pass reaches the lanes at least five
+                                                cycles after the start.
+``hif_tm_port`` ``pass4_start`` in every pass   Detection loads its settings at every pass start, and pass 4
+                                                loads them again before its first sample. Detection input is
+                                                still gated by ``pass4_active``.
+``hif_detect_lane`` lane 1 ``over_mask`` loads  The mask follows ``det_shift``, which holds from the pass
+on every cycle but the pass 4 start             start on, so it is right from the next cycle, long before
+                                                the first detection sample.
+``hif_lane_bf_ram`` ``u_a1.index`` not reset    Every transform starts with a first sample, which clears the
+                                                index. Until then the stage carries only the reset's non-real
+                                                tags, which bypass the memory.
+``hif_lane_bf_flop`` ``u_d2.block_start``       The one-sample stage takes each sample's tag in place of the
+inverted                                        tag at its block start. Its input tag changes only at block
+                                                starts and its blocks are never shorter than two samples, so
+                                                the output tag is the same.
+``hif_part_mbist`` clock gate always enabled    Every register behind the gate holds its value while
+                                                ``start`` and ``busy`` are low.
+``hif_part_mbist`` ``busy`` set whenever the    ``busy`` stays high after the first run, so the MBIST and
+gate is clocked                                 root clocks keep running. The sequence holds with
+                                                ``running`` clear, and the compare outputs stay low without
+                                                ``bist_active``, so ``done`` and ``fail`` keep their values.
+=============================================== ===============================================================
