@@ -277,11 +277,9 @@ without a load) and 3 in the top.
 Results
 -------
 
-The figures below were taken on commit 9c89893 with the final layouts of
-both levels. Figures marked RTL come from the RTL, the others from the final
-netlists or layouts. The power figures come from a simulation of the final
-netlists, measured on the final layouts of an engineering change later,
-which left the top's renumbered buffer nets without activity.
+The figures below were taken on the final layouts of runs part-10 and
+top-11. Figures marked RTL come from the RTL, the others from the final
+netlists or layouts.
 
 ========================= ======== =============================================================
 check                     result   figures
@@ -290,10 +288,13 @@ check                     result   figures
                                    in the 800 cycles after the reset
 ``check-sram-enables``    pass     RTL and final netlists: every macro at its accesses, exactly,
                                    and no enabled cycle in the 8,189 cycles of idle
-``check-power``           fail     idle 1.3% and halfrate 32.6% of the workload's standard-cell
-                                   power, but 79.5% of the top's pins annotated (90% needed)
-``check-vt``              pass     SLVT 13.21% of the design's cells, 99.85% of flops gated
+``check-power``           pass     idle 1.4% and halfrate 32.5% of the workload's standard-cell
+                                   power, 99.3% of each partition's pins and 96.6% of the top's
+                                   annotated
+``check-vt``              pass     SLVT 9.78% of the design's cells, 99.56% of flops gated
 ``check-scan``            pass     72 chains shift at the top, lengths as below
+``check-flat``            pass     every path meets in both modes at both corners, partitions
+                                   within 6 ps of the top's mean clock arrival
 ========================= ======== =============================================================
 
 Standard-cell power at the typical corner, with the extracted parasitics
@@ -303,17 +304,15 @@ at one access a cycle.
 ============ ========= ============ ========= =========== ============ ========
 run          cycles    partitions   top       cells       macros       ratio
 ============ ========= ============ ========= =========== ============ ========
-workload     52,527    288.5        37.2      325.7       44.6         100%
-halfrate     72,000    97.9         8.2       106.2       19.9         32.6%
-idle         7,999     1.3          2.8       4.1         0.0          1.3%
+workload     52,536    287.0        42.5      329.5       44.6         100%
+halfrate     72,000    97.1         10.1      107.2       19.9         32.5%
+idle         7,999     1.1          3.3       4.5         0.0          1.4%
 ============ ========= ============ ========= =========== ============ ========
 
-Each partition drew 72.0 to 72.2 mW in the workload, of which 41.5 mW was
-sequential, and 0.32 mW in idle, where its root gate is closed. The top's
-idle power (2.8 mW) is mostly its clock (2.1 mW), the ungated trunk and the
-AHB domain. 99.3% of each partition's pins carried activity, and 79.5% of the
-top's. The check is to be run again once the top layout and the simulated
-netlist are the same.
+Each partition drew 71.7 to 71.8 mW in the workload, of which 41.5 mW was
+sequential, and 0.28 mW in idle, where its root gate is closed. The top's
+idle power (3.3 mW) is mostly its clock (2.1 mW), the ungated trunk and the
+AHB domain.
 
 Enables per frame (``workload``, four frames of one-frame sums, RTL and
 final netlists alike):
@@ -338,30 +337,28 @@ Cells and flops of the final layouts:
 ============== ======== ======== ======== ======== ========
 level          copies   cells    SLVT     flops    gated
 ============== ======== ======== ======== ======== ========
-hif_partition  4        92,531   8.89%    19,167   99.95%
-hif_top        1        99,644   29.25%   12,473   99.25%
-design                  469,768  13.21%   89,141   99.85%
+hif_partition  4        92,839   7.86%    19,167   99.95%
+hif_top        1        109,604  16.27%   14,787   97.50%
+design                  480,960  9.78%    91,455   99.56%
 ============== ======== ======== ======== ======== ========
 
 Scan chains of the final netlists. Each partition chain holds one inversion
 beside its flops, as the layout's chain report counts, so its chains of
-1,198 flops invert and chain 0, of 1,197, does not. The top's own chains of
-1,559 flops invert and those of 1,558 do not.
+1,198 flops invert and chain 0, of 1,197, does not.
 
 ============================= ========= ===============
 chains                        count     flops
 ============================= ========= ===============
 partition, own ports          16        1,197 to 1,198
-top, its own                  8         1,558 to 1,559
+top, its own                  8         1,847 to 1,848
 top, through each partition   4 x 16    1,197 to 1,198
 ============================= ========= ===============
 
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-``check-flat`` passes on the final layouts of run part-9 and of the top
-rebuilt from run top-10's placement with the partition clock chains
-(Floorplan, Clock tree). No path misses setup or hold in any session, port
+``check-flat`` passes on the final layouts of runs part-10 and top-11, the
+top with the partition clock chains (Floorplan, Clock tree). No path misses setup or hold in any session, port
 paths included. Each session took about 15 s and at most 2.3 GB.
 
 ============ ========== =========== ========= ========= ========= =========
