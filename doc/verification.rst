@@ -97,7 +97,7 @@ how many drawn mutants they catch, at each level.
 measure                             partition        top              bar
 =================================== ================ ================ =========================
 lines reached                       99.8%            99.4%            90%
-branches reached                    99.5%            98.8%            90%
+branches reached                    99.5%            98.7%            90%
 mutants caught, over all modules    27 of 30         27 of 30         26 of 30
 mutants caught, control logic       13 of 20         16 of 20         14 of 20
 =================================== ================ ================ =========================

@@ -14,13 +14,14 @@ the image sum), 52 SRAMs in all.
 <img src="doc/images/hif_top_routed.png" width="240" alt="hif_top, routed, with its four partitions and the transpose memory spine">
 
 The design is **not signed off**. Both levels are routed to GDS at full size
-and each has had a whole sign-off run. The partition passes every check but
-the control mutants (13 of 20 caught against 14), whose seven survivors change
-nothing at the ports under the stimulus the specification allows. The top's
-whole run passes 27 checks and fails DRC on 883 markers of one M4 rule at a
-partition's pin edge (`runs/top-10.rst`). The RTL is frozen at commit
-`ce46e16` (Specification, RTL freeze). The table below gives the state of each
-target, and `signoff/pending` lists every open sign-off item with its reason.
+and each has had a whole sign-off run on its final layout. The partition
+(run part-10) passes every check but the control mutants (13 of 20 caught
+against 14), whose seven survivors change nothing at the ports under the
+stimulus the specification allows. The top (run top-11) passes 28 checks,
+DRC included, and its levels check stays open while the partition is open.
+The RTL is frozen at commit `ce46e16` (Specification, RTL freeze). The table
+below gives the state of each target, and `signoff/pending` lists every open
+sign-off item with its reason.
 
 ## Targets
 
@@ -31,22 +32,22 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | target | limit | measured | source |
 |---|---|---|---|
 | frame time, back to back | 18,000 cycles | 17,512 cycles | bench `+test=workload`, RTL |
-| `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +12.7 ps; top +9.4 ps | whole sign-off, runs part-9, top-10 |
-| hold, all corners | 0 | partition +5.7 ps; top +5.6 ps | whole sign-off, runs part-9, top-10 |
-| flat timing between registers, both levels together | met | met in both modes at both corners | `check-flat`, runs part-9 and top-10 |
-| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-9, top-10 |
-| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels, except 883 top DRC markers of rule M4.W.3 at a partition's pin edge (open) | whole sign-off, runs part-9, top-10 |
-| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-9, top-10 |
-| gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-9, top-10 |
-| coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.8% (before the last top changes) | sign-off `coverage` (in CI) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 27 and 16 | sign-off `mutants`, runs part-9, top-10 |
-| static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-9, top-10 |
-| flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-9 and top-10 |
-| SLVT cells | at most 35% | 9.75% (partition 7.9%, top 15.8%) | `check-vt`, final layouts of runs part-9 and top-10 |
-| idle standard-cell power | at most 14% of sustained | 1.3% (4.1 of 325.7 mW) | `check-power` on run top-7's netlists (not repeated since, see `signoff/pending`) |
-| half-rate standard-cell power | at most 62% of sustained | 32.6% | `check-power` on run top-7's netlists |
-| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL at freeze |
-| scan chains | 16 a partition, 8 at the top, balanced | 64 of 1,197 to 1,198 flops; 8 of 1,847 to 1,848 | `check-scan`, final netlists of runs part-9 and top-10 |
+| `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +12.7 ps; top +10.4 ps | whole sign-off, runs part-10, top-11 |
+| hold, all corners | 0 | partition +5.7 ps; top +4.5 ps | whole sign-off, runs part-10, top-11 |
+| flat timing, both levels together | met, partitions within 30 ps of the top's clock | met on every path in both modes at both corners; partitions 3 to 6 ps ahead of the top (slow) | `check-flat`, runs part-10 and top-11 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-10, top-11 |
+| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels | whole sign-off, runs part-10, top-11 |
+| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-10, top-11 |
+| gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-10, top-11 |
+| coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.7% | sign-off `coverage`, runs part-10, top-11 (also in CI) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 27 and 16 | sign-off `mutants`, runs part-10, top-11 |
+| static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-10, top-11 |
+| flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-10 and top-11 |
+| SLVT cells | at most 35% | 9.78% (partition 7.86%, top 16.27%) | `check-vt`, final layouts of runs part-10 and top-11 |
+| idle standard-cell power | at most 14% of sustained | 1.4% (4.5 of 329.5 mW) | `check-power`, final netlists of runs part-10 and top-11 |
+| half-rate standard-cell power | at most 62% of sustained | 32.5% | `check-power`, final netlists of runs part-10 and top-11 |
+| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists of runs part-10 and top-11 |
+| scan chains | 16 a partition, 8 at the top, balanced | 64 of 1,197 to 1,198 flops; 8 of 1,847 to 1,848 | `check-scan`, final netlists of runs part-10 and top-11 |
 | sign-off | SIGNOFF PASS at both levels | not signed off | `signoff/pending` lists every open item |
 
 Macro power rests on the SRAM power estimates of the specification and is
