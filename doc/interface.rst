@@ -209,6 +209,9 @@ Rules of the partition port
     ``coef_wr_valid``, ``drain_start`` or ``mbist_start``, and stays high until
     the partition reports the matching done. Table writes keep it high for
     4 cycles after the last write.
+  * ``pass_num``, ``pass_shift``, ``pass_det_shift`` and ``pass_first`` are
+    taken in the cycle of ``pass_start`` and ignored in every other cycle, so
+    the top may change them while a pass runs.
   * ``pass_start`` comes at least 2 cycles before the pass's first
     ``tm_rd_valid``. ``pass_flush`` comes in the cycle after the pass's last
     ``tm_rd_valid``, so that every lane's flush follows its last real
