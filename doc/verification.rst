@@ -87,46 +87,84 @@ Assertions in the bench and in the RTL: no SRAM is enabled in a cycle
 without an access, no TM bank is asked for two accesses in one cycle, and
 every TM write word holds one bin.
 
+Partition bench
+---------------
+
+``tb/hif_partition_tb.sv`` drives one partition (``partition_id`` 1) through
+its own ports, as the Rules of the partition port allow. It reaches a rule
+that the top-level bench cannot, because the top holds the pass settings
+steady for the whole pass: the partition takes ``pass_num``, ``pass_shift``,
+``pass_det_shift`` and ``pass_first`` in the ``pass_start`` cycle alone.
+Pass 2, and pass 4 with its drain, each run twice with the same data and the
+same settings in the ``pass_start`` cycle. In the second run the four
+settings take random values in every other cycle, most detection shifts
+large enough to clip every pixel, and both runs must give the same TM writes
+with their cycle offsets, saturation events, peak and drained image.
+
+The bench also checks results that follow from the Lane arithmetic section
+alone.
+
+================================================ ===========================================================
+case                                             expected
+================================================ ===========================================================
+impulse ``x`` at index 0 of pass 2, shift 3      ``sat16(rnd(x, 3))`` in every bin
+constant ``x`` over a pass 2 transform, shift 3  ``sat16(rnd(256x, 3))`` in bin 0 and 0 elsewhere, one
+                                                 ``sat_event`` a lane with the clipped sample
+pass 2 order                                     256 samples a transform in bit-reversed bins, lane 1 one
+                                                 cycle after lane 0, ``pass_peak`` the largest unshifted
+                                                 component
+impulse rows of pass 4, ``d = 0``                every pixel ``sat16(rnd(p.re, 3))^2 + sat16(rnd(p.im, 3))^2``
+                                                 with ``p = rnd(x * Cx[0], 14)``
+sum of two frames, ``d = -2`` then ``d = 4``     every pixel ``min((v >>> 2) + min(16v, 2^32 - 1), 2^32 - 1)``
+                                                 for the ``d = 0`` intensity ``v``, one ``acc_sat_event``
+                                                 a clipped pixel, none in the first frame
+drain                                            1024 beats, ``image_sof`` on the first, ``image_eof`` on the
+                                                 last, at most 4 beats after ``image_ready`` falls
+outside any operation                            ``mbist_done`` and ``mbist_fail`` low with no MBIST start, no
+                                                 ``tm_wr_valid``, ``sat_event`` or ``acc_sat_event`` outside a
+                                                 pass, one ``pass_done`` a pass
+================================================ ===========================================================
+
+It runs with seeds 1 and 2, about 17,000 cycles each. The sign-off
+configuration of the partition lists it as an extra bench, which the
+sign-off command counts for coverage and mutants but not at a release. At a
+release the partition's control mutants are those of the top-level bench
+alone, 13 of 20 against the bar of 14, so a release run of the partition
+fails that check.
+
 Completeness
 ------------
 
-The sign-off command measures how much of the RTL the twelve runs reach and
-how many drawn mutants they catch, at each level.
+The sign-off command measures how much of the RTL the benches reach and how
+many drawn mutants they catch, at each level. The partition's figures count
+both benches (runs part-11 and top-11).
 
 =================================== ================ ================ =========================
 measure                             partition        top              bar
 =================================== ================ ================ =========================
 lines reached                       99.8%            99.4%            90%
 branches reached                    99.5%            98.7%            90%
-mutants caught, over all modules    27 of 30         27 of 30         26 of 30
-mutants caught, control logic       13 of 20         16 of 20         14 of 20
+mutants caught, over all modules    28 of 30         27 of 30         26 of 30
+mutants caught, control logic       15 of 20         16 of 20         14 of 20
 =================================== ================ ================ =========================
 
 Coverage runs in CI at both levels. The bench also runs on the synthesized
 and final netlists of both levels from three random start states and from all
 ones.
 
-The seven control mutants that survive in the partition were traced one by
-one. Each changes a register that is loaded again before it is used, or only
-keeps a clock running, and none changes what the ports or registers show
-under the stimulus that the specification allows. They stay listed as open.
-The partition's settings (``pass_num``, ``pass_shift``, ``pass_det_shift``
-and ``pass_first``) change only with a pass start or a core reset, and a core
-reset reaches the partition a few cycles later and restarts every lane with a
-first sample, which the reasons below rely on.
+Five control mutants survive both benches in the partition. Each was traced
+one by one. Each changes a register that is loaded again before it is used,
+or only keeps a clock running, and none changes what the ports or registers
+show under the stimulus that the specification allows. They are within the
+bar. A core reset reaches the partition a few cycles after the top's and
+restarts every lane with a first sample, which the reasons below rely on.
 
 =============================================== ===============================================================
 mutant                                          why no port shows it
 =============================================== ===============================================================
-``hif_tm_port`` lane settings load on every     The lane settings take the pass's values one cycle later.
-cycle but ``pass_start``                        The first sample of a pass reaches the lanes at least five
-                                                cycles after the start.
 ``hif_tm_port`` ``pass4_start`` in every pass   Detection loads its settings at every pass start, and pass 4
                                                 loads them again before its first sample. Detection input is
                                                 still gated by ``pass4_active``.
-``hif_detect_lane`` lane 1 ``over_mask`` loads  The mask follows ``det_shift``, which holds from the pass
-on every cycle but the pass 4 start             start on, so it is right from the next cycle, long before
-                                                the first detection sample.
 ``hif_lane_bf_ram`` ``u_a1.index`` not reset    Every transform starts with a first sample, which clears the
                                                 index. Until then the stage carries only the reset's non-real
                                                 tags, which bypass the memory.
