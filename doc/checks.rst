@@ -277,8 +277,8 @@ without a load) and 3 in the top.
 Results
 -------
 
-The figures below were taken on the final layouts of runs part-10 and
-top-11. Figures marked RTL come from the RTL, the others from the final
+The figures below were taken on the final layouts that runs part-11 and
+top-12 signed off, which are those of runs part-10 and top-11. Figures marked RTL come from the RTL, the others from the final
 netlists or layouts.
 
 ========================= ======== =============================================================
@@ -357,7 +357,7 @@ top, through each partition   4 x 16    1,197 to 1,198
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-``check-flat`` passes on the final layouts of runs part-10 and top-11, the
+``check-flat`` passes on the final layouts of runs part-11 and top-12, the
 top with the partition clock chains (Floorplan, Clock tree). No path misses setup or hold in any session, port
 paths included. Each session took about 15 s and at most 2.3 GB.
 

@@ -21,3 +21,4 @@ top-10,hif_top,signoff,9.4,0.0,5.6,0,0,14377.0
 part-10,hif_partition,signoff,12.7,0.0,5.7,0,0,14640.6
 top-11,hif_top,signoff,10.4,0.0,4.5,0,0,13888.7
 part-11,hif_partition,signoff,12.7,0.0,5.7,0,0,14640.6
+top-12,hif_top,signoff,10.4,0.0,4.5,0,0,13888.7

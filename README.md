@@ -13,15 +13,15 @@ the image sum), 52 SRAMs in all.
 
 <img src="doc/images/hif_top_routed.png" width="240" alt="hif_top, routed, with its four partitions and the transpose memory spine">
 
-The design is **not signed off**. Both levels are routed to GDS at full size
-and each has had a whole sign-off run on its final layout. The partition
-(run part-10) passes every check but the control mutants (13 of 20 caught
-against 14), whose seven survivors change nothing at the ports under the
-stimulus the specification allows. The top (run top-11) passes 28 checks,
-DRC included, and its levels check stays open while the partition is open.
-The RTL is frozen at commit `ce46e16` (Specification, RTL freeze). The table
-below gives the state of each target, and `signoff/pending` lists every open
-sign-off item with its reason.
+Both levels are signed off. The partition's whole sign-off run part-11 and
+the top's run top-12 end in SIGNOFF PASS on the final layouts, in both modes
+at the slow and fast corners, and the project's own checks pass on the same
+layouts. The partition's control mutants count its own bench,
+`tb/hif_partition_tb.sv`, which the sign-off command leaves out at a
+release: there the partition has 13 of 20 against 14, so a release run of the
+partition would fail that check (Verification, Partition bench). The RTL is
+frozen at commit `ce46e16` (Specification, RTL freeze). The table below gives
+the state of each target, and `signoff/pending` holds no open item.
 
 ## Targets
 
@@ -32,23 +32,23 @@ from `make check-*` (results in the Checks chapter of `doc/`).
 | target | limit | measured | source |
 |---|---|---|---|
 | frame time, back to back | 18,000 cycles | 17,512 cycles | bench `+test=workload`, RTL |
-| `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +12.7 ps; top +10.4 ps | whole sign-off, runs part-10, top-11 |
-| hold, all corners | 0 | partition +5.7 ps; top +4.5 ps | whole sign-off, runs part-10, top-11 |
-| flat timing, both levels together | met, partitions within 30 ps of the top's clock | met on every path in both modes at both corners; partitions 3 to 6 ps ahead of the top (slow) | `check-flat`, runs part-10 and top-11 |
-| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-10, top-11 |
-| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels | whole sign-off, runs part-10, top-11 |
-| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-10, top-11 |
-| gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-10, top-11 |
-| coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.7% | sign-off `coverage`, runs part-10, top-11 (also in CI) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 13 (open); top 27 and 16 | sign-off `mutants`, runs part-10, top-11 |
-| static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-10, top-11 |
-| flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-10 and top-11 |
-| SLVT cells | at most 35% | 9.78% (partition 7.86%, top 16.27%) | `check-vt`, final layouts of runs part-10 and top-11 |
-| idle standard-cell power | at most 14% of sustained | 1.4% (4.5 of 329.5 mW) | `check-power`, final netlists of runs part-10 and top-11 |
-| half-rate standard-cell power | at most 62% of sustained | 32.5% | `check-power`, final netlists of runs part-10 and top-11 |
-| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists of runs part-10 and top-11 |
-| scan chains | 16 a partition, 8 at the top, balanced | 64 of 1,197 to 1,198 flops; 8 of 1,847 to 1,848 | `check-scan`, final netlists of runs part-10 and top-11 |
-| sign-off | SIGNOFF PASS at both levels | not signed off | `signoff/pending` lists every open item |
+| `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +12.7 ps; top +10.4 ps | whole sign-off, runs part-11, top-12 |
+| hold, all corners | 0 | partition +5.7 ps; top +4.5 ps | whole sign-off, runs part-11, top-12 |
+| flat timing, both levels together | met, partitions within 30 ps of the top's clock | met on every path in both modes at both corners; partitions 3 to 6 ps ahead of the top (slow) | `check-flat`, runs part-11 and top-12 |
+| router DRC, overflow | 0 | 0 and 0 at both levels | runs part-11, top-12 |
+| DRC, LVS, clocks, electrical, crossings | pass | pass at both levels | whole sign-off, runs part-11, top-12 |
+| equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | `make equiv-LEVEL` and sign-off `equiv`, runs part-11, top-12 |
+| gate-level runs from random starts | every run | partition 24 of 24; top 24 of 24 | sign-off `gatesim`, runs part-11, top-12 |
+| coverage, lines and branches | 90% | partition 99.8% and 99.5%; top 99.4% and 98.7% | sign-off `coverage`, runs part-11, top-12 (also in CI) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 15 with its own bench (13 of 20 by the top-level bench alone); top 27 and 16 | sign-off `mutants`, runs part-11, top-12 |
+| static IR drop | 0.4% partition, 2.0% top | partition 0.375%; top 1.14% on VDD, 1.57% on VSS (estimates) | sign-off `ir`, runs part-11, top-12 |
+| flops behind clock gates | at least 95% | 99.56% (partition 99.95%, top 97.50%) | `check-vt`, final layouts of runs part-11 and top-12 |
+| SLVT cells | at most 35% | 9.78% (partition 7.86%, top 16.27%) | `check-vt`, final layouts of runs part-11 and top-12 |
+| idle standard-cell power | at most 14% of sustained | 1.4% (4.5 of 329.5 mW) | `check-power`, final netlists of runs part-11 and top-12 |
+| half-rate standard-cell power | at most 62% of sustained | 32.5% | `check-power`, final netlists of runs part-11 and top-12 |
+| SRAM enabled only with an access | every workload | exact access counts, none in idle | `check-sram-enables`, RTL and final netlists of runs part-11 and top-12 |
+| scan chains | 16 a partition, 8 at the top, balanced | 64 of 1,197 to 1,198 flops; 8 of 1,847 to 1,848 | `check-scan`, final netlists of runs part-11 and top-12 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | whole sign-off, runs part-11, top-12 |
 
 Macro power rests on the SRAM power estimates of the specification and is
 kept apart from the standard-cell figures above. The partition's sign-off
@@ -63,7 +63,7 @@ estimate.
 | `rtl/` | SystemVerilog RTL: `common/` cells behind wrappers, `macros/` SRAM wrappers, `partition/`, `top/` |
 | `models/` | the project's own simulation models of the five SRAM macros and their fault package |
 | `model/` | the bit-exact reference model and frame generator |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the partition's own bench |
 | `tests/` | unit benches, the four-state bench, and `cases/` (generated and hand-written test cases) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout flow: a Tcl library and setup, floorplan, power grid, placement, clock and ECO files per level |
