@@ -51,3 +51,12 @@ from the clock tree on, and the top's placement, because those files were
 older than their inputs. The remade files have the content that both runs
 had read: the SHA-256 of every input that each ``report.json`` lists is
 unchanged.
+
+Reproduction
+------------
+
+CI's script (``bash .ci/run``) was run on a fresh checkout of this record's
+parent commit, with an empty build folder and an empty home. It passed 20
+of 20 steps in 53 minutes, the partition's mutant step included (761 s, with
+the partition bench), and its final DEFs of both levels and the top's final
+netlist were identical to the ones judged here.
