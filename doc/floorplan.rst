@@ -52,24 +52,29 @@ Partition
 Outline
 ~~~~~~~
 
-The outline is derived from the first synthesis. Standard cells and macros
-fill 63% of a rectangle twice as tall as wide:
+The outline was fixed at RTL freeze and is a setting of the flow
+(``die_width`` and ``die_height`` in ``flow/hif_partition/setup.tcl``). It was
+derived from the frozen netlist, with standard cells and macros filling 63% of
+a rectangle twice as tall as wide:
 
 =============================== ============
 quantity                        value
 =============================== ============
-standard cells (75,139)         10,902.5 um2
+standard cells, synthesized     12,105.4 um2
 macros (9)                      7,009.0 um2
-target area at 63%              28,430 um2
-outline                         119.232 x 237.600 um
-utilization of the outline      63.2%
+target area at 63%              30,340 um2
+outline                         122.688 x 246.240 um
+outline area                    30,210.6 um2
+starting utilization            63.3%
+height over width               2.007
 core margin                     0.54 um
 =============================== ============
 
-The width is rounded to a multiple of 1.728 um, which is a common multiple of
-the site (0.054 um) and the M2 to M7 pitches. The height is rounded to a
-multiple of 2.16 um, a common multiple of the row (0.27 um) and the M4 pitch
-(0.048 um). The top can then put each mirrored copy with its pins on the M4
+The width of the target area (123.17 um) was rounded to the nearest multiple
+of 1.728 um, which is a common multiple of the site (0.054 um) and the M2 to
+M7 pitches. The height that then gives the target area (247.30 um) was
+rounded to the nearest multiple of 2.16 um, a common multiple of the row
+(0.27 um) and the M4 pitch (0.048 um). The top can then put each mirrored copy with its pins on the M4
 tracks.
 
 In its own coordinates the partition's port edge is east. All 639 signal pins
@@ -400,7 +405,12 @@ settings and fails on any of these:
 
 * an unplaced instance, or cells filling more than 75% of the core outside
   the macros
-* a partition outline that is not twice as tall as wide (within 0.05)
+* a partition outline that is not twice as tall as wide (within 0.05), that
+  differs from the frozen outline, or that is off its 1.728 x 2.16 um grid
+* a partition starting utilization outside 62% to 64% (one point either side
+  of the specification's 63%), counted as the synthesized cells of the
+  floorplan stage and the macros over the outline; a new netlist outside that
+  band needs a new outline
 * a macro outside the core, off the manufacturing grid, not fixed, or in an
   orientation other than R0 or MY (MX and R180 are allowed for partition
   copies at the top)

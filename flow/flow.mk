@@ -116,8 +116,8 @@ doc/images/%_placed.png: $(BUILD)/%/placed.def flow/lib/picture.tcl
 	@echo picture $*
 	@$(call level_env,$*) IMAGE=$@ IMAGE_WIDTH=480 DEF_FILE=$< $(PICTURE) flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1
 
-$(foreach level,$(LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/placed.def ; \
-	@$(call level_env,$(level)) DEF_FILE=$$< $(CHECK_RUN) scripts/check_floorplan.tcl))
+$(foreach level,$(LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/placed.def $(BUILD)/$(level)/floorplan.def ; \
+	@$(call level_env,$(level)) DEF_FILE=$$< START_DEF=$(BUILD)/$(level)/floorplan.def $(CHECK_RUN) scripts/check_floorplan.tcl))
 
 # a script of one's own in a level's layout environment, e.g.
 # make script-hif_partition SCRIPT=scripts/clock_report.tcl

@@ -80,6 +80,42 @@ check {$density <= 75.0} [format "cells fill %.1f%% of the core outside macros (
 if {$level eq "hif_partition"} {
   set ratio [expr {$die_h / $die_w}]
   check {abs($ratio - 2.0) <= 0.05} [format "outline is twice as tall as wide (%.3f)" $ratio]
+  check {abs($die_w - $die_width) < 0.001 && abs($die_h - $die_height) < 0.001} \
+    [format "outline is the frozen %.3f x %.3f um" $die_width $die_height]
+  set on_grid_x [expr {abs($die_w / $outline_grid_x - round($die_w / $outline_grid_x)) < 1e-6}]
+  set on_grid_y [expr {abs($die_h / $outline_grid_y - round($die_h / $outline_grid_y)) < 1e-6}]
+  check {$on_grid_x && $on_grid_y} [format "outline on the %.3f x %.3f um grid" $outline_grid_x $outline_grid_y]
+
+  # Starting utilization: the synthesized cells, as the floorplan stage
+  # holds them before taps, scan and repair, with the macros.
+  if {![info exists ::env(START_DEF)] || ![file readable $::env(START_DEF)]} {
+    fail "no floorplan DEF for the starting utilization (START_DEF)"
+  } else {
+    set start_cells 0.0
+    set in_components 0
+    set stream [open $::env(START_DEF)]
+    while {[gets $stream line] >= 0} {
+      if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+      } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+      } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || $master eq ""} {
+          fail "floorplan DEF names $master_name, which no LEF holds"
+        } elseif {[$master getType] eq "CORE"} {
+          set start_cells [expr {$start_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+        }
+      }
+    }
+    close $stream
+    set start [expr {($start_cells + $macro_area) / ($die_w * $die_h)}]
+    set low [expr {$start_utilization - $start_utilization_band}]
+    set high [expr {$start_utilization + $start_utilization_band}]
+    check {$start >= $low && $start <= $high} [format \
+      "starting utilization %.1f%% (%.1f um2 of cells and %.1f um2 of macros), within %.0f%% to %.0f%%" \
+      [expr {100.0 * $start}] $start_cells $macro_area [expr {100.0 * $low}] [expr {100.0 * $high}]]
+  }
 }
 
 # macros: inside the core, on the manufacturing grid, orientation, keep-out

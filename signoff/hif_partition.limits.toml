@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 63% starting utilization, 2:1 (122.688 x 246.240 um)
+min = 29900
+max = 30300

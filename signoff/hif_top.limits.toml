@@ -72,3 +72,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_frame_cycles"  # FIGURE frame_cycles, from the sustained workload run
 max = 18000
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: four partitions, the bank spine and channels of 12 um at most
+max = 231000

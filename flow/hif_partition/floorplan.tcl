@@ -1,9 +1,8 @@
-# outline from the synthesized area
+# outline
 set cell_area [std_cell_area]
 set fixed_area [macro_area]
-set die_area [expr {($cell_area + $fixed_area) / $utilization}]
-set width [snap_nearest [expr {sqrt($die_area / $aspect_ratio)}] $outline_grid_x]
-set height [snap_nearest [expr {$die_area / $width}] $outline_grid_y]
+set width $die_width
+set height $die_height
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
   -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 puts [format "outline %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros (%.1f%%)" \

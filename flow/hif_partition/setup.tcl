@@ -1,6 +1,10 @@
-# outline
-set utilization 0.63
-set aspect_ratio 2.0
+# Outline, fixed at RTL freeze. It was derived from the frozen netlist at
+# 63% starting utilization and twice as tall as wide (Floorplan, Outline);
+# the floorplan check holds a new netlist to that band.
+set die_width 122.688
+set die_height 246.240
+set start_utilization 0.63
+set start_utilization_band 0.01
 set core_margin 0.54
 
 # The width is a common multiple of the site and the M2 to M7 pitches, the
