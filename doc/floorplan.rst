@@ -241,17 +241,33 @@ M1, M2           rails on the rows, 0.018 um
 M5               straps 0.12 um                                             5.4 um
 M6               straps 0.288 um                                            5.4 um
 M7               straps 0.544 um                                            10.8 um
-M8, M9           straps 1.6 um, VDD and VSS 12.5 um apart                   25 um
+M8, M9           straps 1.8 um, VDD and VSS 3.125 um apart                  6.25 um
 ================ ========================================================== ==========
 
-M8 and M9 form the mesh under the 50 um bump array, with one strap of each
-net under every bump row and column, and M9 carries the top's supply pins. M7
-joins the mesh to the top's own grid and, over each partition, to the
-partition's M6 supply pins. The M6 to M7 vias use a cut pitch of 0.078 um and
-the M8 to M9 vias 0.114 um, because the default via arrays break the cut
-spacing rules there. The platform gives M8 and M9 no resistance, so the top's
-grid script sets them to the extraction rules' values for drop analysis. The
-banks' M4 supply bars join the M5 straps. The top routes signals on M2 to M7.
+The supply enters from a 50 um bump array over the whole die. The array has
+9 columns and 10 rows, centred on the die (first site at 28.312, 27.720 um),
+and its nets alternate in both directions: the site in column i and row j is
+VDD where i + j is even and VSS where it is odd. Each net then has 45 bumps,
+and its nearest bumps are 70.7 um apart on the diagonals. The bump pads are
+taken as 20 um across.
+
+M8 and M9 carry no signals at the top, so they are filled as far as the deck
+allows. Their straps are 1.8 um wide (the maximum width is 2.0 um), and eight
+pairs fall in one bump pitch. Every pad therefore covers three straps of its
+own net on each layer, and the same pattern under every bump, whatever the
+bump's place. The M8 to M9 vias fill each crossing of a net's straps (cut
+pitch 0.114 um). Static IR at the top is fed at the bumps
+(``signoff/hif_top.bumps.toml``, written by ``scripts/bump_map.py`` from the
+final DEF with ``make bumps``): each bump is a source at every crossing of
+its net's M8 and M9 straps within its pad, nine points a bump.
+
+M9 carries the top's supply pins. M7 joins the mesh to the top's own grid
+and, over each partition, to the partition's M6 supply pins. The M6 to M7
+vias use a cut pitch of 0.078 um, because the default via arrays break the
+cut spacing rules there. The platform gives M8 and M9 no resistance, so the
+top's grid script sets them to the extraction rules' values for drop
+analysis. The banks' M4 supply bars join the M5 straps. The top routes
+signals on M2 to M7.
 
 Scan
 ----

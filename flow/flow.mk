@@ -124,7 +124,7 @@ $(foreach level,$(LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/pla
 $(foreach level,$(LEVELS),$(eval script-$(level): ; @$$(call level_env,$(level)) $$(PNR) $$(SCRIPT)))
 
 # clock tree, routing and final views
-.PHONY: views $(foreach s,cts grt route eco final gds picture-routed,$(addprefix $(s)-,$(LEVELS)))
+.PHONY: views bumps $(foreach s,cts grt route eco final gds picture-routed,$(addprefix $(s)-,$(LEVELS)))
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/cts.def))
 $(foreach level,$(LEVELS),$(eval grt-$(level): $(BUILD)/$(level)/grt.def))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/routed.def))
@@ -193,6 +193,11 @@ $(BUILD)/hif_partition/hif_partition_%.lib: $(BUILD)/hif_partition/final.def flo
 	@$(call level_env,hif_partition) VIEW_CORNER=$* $(PNR) -log $(BUILD)/hif_partition/views_$*.log flow/lib/views.tcl > /dev/null || (tail -5 $(BUILD)/hif_partition/views_$*.log; exit 1)
 
 views: $(PARTITION_VIEWS)
+
+# the top's supply feed points for static IR, at the bump sites over the M9 grid
+bumps: signoff/hif_top.bumps.toml
+signoff/hif_top.bumps.toml: $(BUILD)/hif_top/final.def scripts/bump_map.py
+	@python3 scripts/bump_map.py $< $@
 
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/lib/picture.tcl
 	@mkdir -p $(@D)

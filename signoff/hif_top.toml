@@ -1,4 +1,4 @@
-include = "signoff/hif_top.limits.toml"
+include = ["signoff/hif_top.limits.toml", "signoff/hif_top.bumps.toml"]
 design = "designs/hif_top.json"
 patience = 3
 

@@ -8,10 +8,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-# M8 at twice the bump pitch's density: with pairs 25 um apart, VSS dropped
-# 2.23% over the north-east partition, whose current runs along M7 to them
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+# M8 and M9 carry no signals, so they are filled close to the deck's limits
+# (1.8 um straps against a 2.0 um maximum width). Each bump pad then covers
+# about three straps of its net, and eight strap pairs fall in one bump pitch.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
