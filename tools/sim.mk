@@ -40,3 +40,9 @@ activity_netlist_run = $(1) $(VERILATED_RUN) +test=$(2) $(3) +period_ns=0.709 > 
 # scan shift of one level's netlist: $(call scan_run,BENCH,DESIGN FILES,LOG)
 scan_run = $(FOURSTATE_SIM) $(SIM_NETLIST) --top $(1) $(SIM_MODELS) $(SIM_CELLS) $(2) tests/scan/scan_shift.sv \
   tests/scan/$(1).sv > $(3) 2>&1
+
+# partition traces: the main bench with partition 0's ports recorded, $(call trace_run,PLUSARGS,TRACE,LOG)
+TRACE_BENCH = tb/hif_tb_pkg.sv tb/hif_ahb_master.sv tb/hif_sensor_driver.sv tb/hif_image_monitor.sv tb/hif_tb.sv \
+  tests/gen/partition_trace.sv
+trace_run = $(FOURSTATE_SIM) --top partition_trace $(SIM_MODELS) $(SIM_CELLS) $(RTL_hif_top) $(TRACE_BENCH) \
+  $(1) +trace=$(2) +period_ns=0.709 > $(3) 2>&1
