@@ -12,9 +12,19 @@ REPORTS = $(BUILD)/signoff
 .PHONY: cases bench early signoff ci check-lists
 .PHONY: $(foreach s,bench early signoff,$(addprefix $(s)-,$(LEVELS)))
 
-# reference cases
-cases:
+# reference cases, then the partition's own traces, which the main bench records from them
+PARTITION_TRACES = workload mbist bfp
+TRACE_LIMIT_mbist = +passes=0
+TRACE_LIMIT_bfp = +passes=4
+TRACE_LOGS ?= $(BUILD)/traces
+trace_case = echo "trace $(1)"; $(call trace_run,+test=$(1) $(TRACE_LIMIT_$(1)),tests/cases/partition_$(1).trace,\
+  $(TRACE_LOGS)/$(1).log) && grep -q '^BENCH PASS' $(TRACE_LOGS)/$(1).log && ! grep -q 'TRACE FAIL' $(TRACE_LOGS)/$(1).log \
+  || (tail -5 $(TRACE_LOGS)/$(1).log; exit 1);
+
+cases: $(SIM_CELLS)
 	python3 model/hif_model.py cases
+	@mkdir -p $(TRACE_LOGS)
+	@$(foreach test,$(PARTITION_TRACES),$(call trace_case,$(test)))
 
 # design and bench
 bench: $(addprefix bench-,$(LEVELS))

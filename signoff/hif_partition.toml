@@ -67,12 +67,6 @@ model = ["models/hif_sram_fault_pkg.sv", "models/fakeram7_128x64.sv"]
 name = "fakeram7_256x256"
 model = ["models/hif_sram_fault_pkg.sv", "models/fakeram7_256x256.sv"]
 
-# the partition's own ports, driven as the interface rules allow
-[[extra_bench]]
-top = "hif_partition_tb"
-files = ["tb/hif_partition_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

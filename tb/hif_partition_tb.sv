@@ -30,8 +30,10 @@ module hif_partition_tb;
   real    clock_high = 0.355;
   real    clock_low = 0.354;
   longint watchdog = 40000;
+  string  cases_dir = "tests/cases";
   longint cycle = 0;
   int     errors = 0;
+  bit     replaying = 0;
 
   logic         clk_core = 0;
   logic         rst_n = 0;
@@ -61,14 +63,19 @@ module hif_partition_tb;
   logic         image_sof;
   logic         image_eof;
   logic [127:0] image_data;
+  logic         mbist_start = 0;
   logic         mbist_done;
   logic         mbist_fail;
+  logic [1:0]   partition_id = PARTITION;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [15:0]  scan_in = 0;
   logic [15:0]  scan_out;
 
   hif_partition dut (
     .clk_core       (clk_core),
     .rst_n          (rst_n),
-    .partition_id   (PARTITION),
+    .partition_id   (partition_id),
     .part_enable    (part_enable),
     .tm_rd_valid    (tm_rd_valid),
     .tm_rd_lane     (tm_rd_lane),
@@ -95,12 +102,12 @@ module hif_partition_tb;
     .image_sof      (image_sof),
     .image_eof      (image_eof),
     .image_data     (image_data),
-    .mbist_start    (1'b0),
+    .mbist_start    (mbist_start),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (16'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -274,7 +281,7 @@ module hif_partition_tb;
     int offset;
     cycle++;
     offset = int'(cycle - start_cycle);
-    if (rst_n) begin
+    if (rst_n && !replaying) begin
       if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
         fail($sformatf("mbist_done %b mbist_fail %b without an MBIST start", mbist_done, mbist_fail));
 
@@ -705,32 +712,176 @@ module hif_partition_tb;
                    acc_log[1].size(), clipped_intensities, clipped_sums));
   endtask
 
-  int seed = 1;
+  // replay of a trace of partition 0 in the top bench, made by make cases
+  localparam int CONTROL  = 0;
+  localparam int SETTINGS = 1;
+  localparam int READ     = 2;
+  localparam int COEF     = 3;
+  localparam int SCAN     = 4;
+  localparam int FLAGS    = 5;
+  localparam int WRITE0   = 6;
+  localparam int WRITE1   = 7;
+  localparam int PEAK     = 8;
+  localparam int IMAGE    = 9;
+  localparam int FAULT    = 10;
+  localparam int SCOPE    = 11;
+  localparam int COMPARE  = 12;
+  localparam int GROUPS   = 13;
+
+  logic [511:0] expected [GROUPS];
+  bit           comparing = 0;
+  longint       trace_cycle = 0;
+  longint       compared = 0;
+  int           mismatches = 0;
+  longint       pass1_starts [$];
+
+  function automatic string scope_text(input logic [511:0] bits);
+    string text = "";
+    for (int c = 63; c >= 0; c--)
+      if (bits[8 * c +: 8] != 0 || text.len() != 0) text = $sformatf("%s%c", text, bits[8 * c +: 8]);
+    return text;
+  endfunction
+
+  function automatic void apply(input int group, input logic [511:0] value);
+    case (group)
+      CONTROL:  {partition_id, test_mode, scan_en, mbist_start, image_ready, drain_start, coef_wr_valid, pass_flush,
+                 pass_start, tm_rd_lane, tm_rd_valid, part_enable, rst_n} = value[15:0];
+      SETTINGS: {pass_first, pass_det_shift, pass_shift, pass_num} = value[15:0];
+      READ:     tm_rd_data = value[255:0];
+      COEF:     {coef_wr_addr, coef_wr_data} = value[70:0];
+      SCAN:     scan_in = value[15:0];
+      FAULT: begin
+        hif_sram_fault_pkg::fault_kind  = int'(value[127:96]);
+        hif_sram_fault_pkg::fault_word  = int'(value[95:64]);
+        hif_sram_fault_pkg::fault_bit   = int'(value[63:32]);
+        hif_sram_fault_pkg::fault_value = int'(value[31:0]);
+      end
+      SCOPE:    hif_sram_fault_pkg::fault_scope = scope_text(value);
+      COMPARE:  comparing = value[0];
+      default:  expected[group] = value;
+    endcase
+  endfunction
+
+  function automatic void mismatch(input string what, input logic [511:0] seen, input logic [511:0] wanted);
+    mismatches++;
+    if (mismatches <= 20) fail($sformatf("trace cycle %0d: %s %0h, recorded %0h", trace_cycle, what, seen, wanted));
+  endfunction
+
+  // outputs that the interface defines in this cycle, against the recorded ones
+  string flag_names [12] = '{"tm_wr_valid[0]", "tm_wr_valid[1]", "pass_done", "sat_event[0]", "sat_event[1]",
+                             "acc_sat_event[0]", "acc_sat_event[1]", "image_valid", "image_sof", "image_eof",
+                             "mbist_done", "mbist_fail"};
+
+  function automatic void compare_outputs();
+    logic [11:0] flags = {mbist_fail, mbist_done, image_eof, image_sof, image_valid, acc_sat_event, sat_event,
+                          pass_done, tm_wr_valid};
+    logic [11:0] wanted = expected[FLAGS][11:0];
+    logic [11:0] defined = 12'hFFF;
+    if (!wanted[7]) defined[9:8] = 2'b00;
+    if (!wanted[10]) defined[11] = 1'b0;
+    compared++;
+    if (((flags ^ wanted) & defined) !== 12'b0)
+      for (int b = 0; b < 12; b++)
+        if (defined[b] && flags[b] !== wanted[b]) mismatch(flag_names[b], 512'(flags[b]), 512'(wanted[b]));
+    if (wanted[0] && {tm_wr_bin[7:0], tm_wr_data[31:0]} !== expected[WRITE0][39:0])
+      mismatch("lane 0 {bin, data}", 512'({tm_wr_bin[7:0], tm_wr_data[31:0]}), expected[WRITE0]);
+    if (wanted[1] && {tm_wr_bin[15:8], tm_wr_data[63:32]} !== expected[WRITE1][39:0])
+      mismatch("lane 1 {bin, data}", 512'({tm_wr_bin[15:8], tm_wr_data[63:32]}), expected[WRITE1]);
+    if (wanted[2] && pass_peak !== expected[PEAK][27:0])
+      mismatch("pass_peak", 512'(pass_peak), expected[PEAK]);
+    if (wanted[7] && image_data !== expected[IMAGE][127:0])
+      mismatch("image_data", 512'(image_data), expected[IMAGE]);
+  endfunction
+
+  task automatic replay(input string name);
+    string        path = {cases_dir, "/partition_", name, ".trace"};
+    string        line;
+    int           fd;
+    int           character;
+    logic [63:0]  delta;
+    logic [63:0]  mask;
+    logic [511:0] value;
+    longint       due;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) stop_run({"cannot open ", path});
+    character = $fgetc(fd);
+    while (character == "/") begin
+      void'($fgets(line, fd));
+      character = $fgetc(fd);
+    end
+    void'($ungetc(character, fd));
+    if ($fscanf(fd, "%h %h", delta, mask) != 2) stop_run({path, ": no records"});
+    due = longint'(delta);
+
+    // the partition's reset acts before the trace starts
+    replaying = 1;
+    watchdog = 4000000;
+    rst_n = 0;
+    repeat (8) @(negedge clk_core);
+    note($sformatf("replay %s", path));
+
+    forever begin
+      @(negedge clk_core);
+      while (due == trace_cycle && mask != 0) begin
+        for (int group = 0; group < GROUPS; group++)
+          if (mask[group]) begin
+            if ($fscanf(fd, "%h", value) != 1) stop_run($sformatf("%s: record at cycle %0d cut short", path, due));
+            apply(group, value);
+          end
+        if ($fscanf(fd, "%h %h", delta, mask) != 2) stop_run($sformatf("%s: no end after cycle %0d", path, due));
+        due += longint'(delta);
+      end
+      if (due == trace_cycle && mask == 0) break;
+      if (pass_start && pass_num == 2'd0) pass1_starts.push_back(trace_cycle);
+      if (comparing) compare_outputs();
+      trace_cycle++;
+    end
+    $fclose(fd);
+
+    note($sformatf("replay %s: %0d cycles, outputs compared in %0d, %0d mismatches", name, trace_cycle, compared,
+                   mismatches));
+    if (compared == 0) fail("replay: no output compared");
+    if (name == "workload") begin
+      if (pass1_starts.size() < 3) fail("workload: fewer than three frames");
+      else $display("FIGURE frame_cycles %0d", pass1_starts[$] - pass1_starts[$ - 1]);
+    end
+  endtask
+
+  int    seed = 1;
+  string test = "";
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_dir));
     random_state = 32'(seed) ^ 32'h2545_F491;
     if (random_state == 0) random_state = 1;
-    make_table();
 
-    // reset held for 20 cycles, then the clock request
-    rst_n = 0;
-    repeat (20) next_cycle();
-    rst_n = 1;
-    repeat (4) next_cycle();
-    note($sformatf("seed %0d, clk_core %0.3f ns", seed, period_ns));
-    part_enable = 1;
-    repeat (6) next_cycle();
+    if (!$value$plusargs("test=%s", test)) begin
+      make_table();
 
-    load_table();
-    repeat (8) next_cycle();
+      // reset held for 20 cycles, then the clock request
+      rst_n = 0;
+      repeat (20) next_cycle();
+      rst_n = 1;
+      repeat (4) next_cycle();
+      note($sformatf("seed %0d, clk_core %0.3f ns", seed, period_ns));
+      part_enable = 1;
+      repeat (6) next_cycle();
 
-    test_known_spectra();
-    test_pass2_settings();
-    test_pass4_settings();
-    test_accumulation();
+      load_table();
+      repeat (8) next_cycle();
 
-    repeat (10) next_cycle();
+      test_known_spectra();
+      test_pass2_settings();
+      test_pass4_settings();
+      test_accumulation();
+      repeat (10) next_cycle();
+    end else begin
+      replay(test);
+      repeat (10) @(negedge clk_core);
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d checks failed", errors);
     $finish;
