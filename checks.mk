@@ -71,7 +71,7 @@ check-sram-enables: $(SIM_CELLS) $(if $(filter netlist,$(SRAM_SIM)),$(ACTIVITY_D
 # standard-cell power of each workload on the netlists, typical corner
 POWER_DIR = $(CHECKS_BUILD)/power
 POWER_WINDOW_workload = +frames=5 +from_sof=2 +to_sof=5
-POWER_WINDOW_halfrate = +from_sof=1 +to_sof=3
+POWER_WINDOW_halfrate = +frames=5 +from_sof=2 +to_sof=5
 POWER_WINDOW_idle = +from_idle +to_idle
 POWER_PARTITIONS ?= u_partition_0 u_partition_1 u_partition_2 u_partition_3
 POWER_SCOPES = $(POWER_PARTITIONS) top

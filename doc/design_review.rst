@@ -111,7 +111,7 @@ runs are named by their ``+test`` argument.
      - serious
      - Each pass's cumulative exponent is raised to at least that of the pass
        before it, then the shifts are taken as differences.
-     - model checks; bench ``bfp`` with case ``bfp_clip``
+     - model checks; bench ``edges`` with case ``bfp_clip``
    * - C4
      - A core reset opened every gate, including the one of the AHB
        read-data register, so an acknowledged read returned cleared data.

@@ -417,9 +417,13 @@ module hif_tb;
   endtask
 
   task automatic test_halfrate();
-    watchdog = 200000;
+    int frames = 4;
+    void'($value$plusargs("frames=%d", frames));
+    watchdog = 60000 + 36000 * frames;
     frame_interval = 36000;
-    run_case(case_or("bfp_clip"));
+    run_case(case_or("count1"), frames);
+    if (sof_cycles.size() != expect_frames.size())
+      fail($sformatf("half rate: %0d frame starts for %0d frames", sof_cycles.size(), expect_frames.size()));
     for (int i = 1; i < sof_cycles.size(); i++)
       if (sof_cycles[i] - sof_cycles[i - 1] != 36000)
         fail($sformatf("half rate: frame %0d started %0d cycles after the one before", i,
@@ -473,7 +477,8 @@ module hif_tb;
     sensor.send_loose(40);
     partial_beats[0] = 3000;
     partial_beats[1] = 5000;
-    format_step = 97;
+    // about 1,900 format errors, so that FORMAT_COUNT carries into its second byte
+    format_step = 13;
     case_body();
     sensor.send_loose(25);
     case_end();
@@ -482,6 +487,7 @@ module hif_tb;
     reg_expect(SOF_ERROR_COUNT, 2, "SOF_ERROR_COUNT");
     reg_expect(DROP_COUNT, 32'(sensor.outside - outside), "DROP_COUNT");
     reg_expect(FORMAT_COUNT, 32'(sensor.format_beats - formats), "FORMAT_COUNT");
+    if (sensor.format_beats - formats < 256) fail("flow: FORMAT_COUNT stayed within its first byte");
     note($sformatf("flow: %0d beats dropped, %0d format errors", sensor.outside - outside,
                    sensor.format_beats - formats));
   endtask
@@ -950,7 +956,7 @@ module hif_tb;
       "idle":     test_idle();
       "basic":    test_basic();
       "flow":     test_flow();
-      "edges":    test_cases("edges_b bfp_zero_full", 200000);
+      "edges":    test_cases("edges_b bfp_zero_full bfp_clip", 260000);
       "bfp":      test_cases("bfp_still", 200000);
       "outexp":   test_cases("outexp", 200000);
       "count256": test_cases("count256", 5000000);
