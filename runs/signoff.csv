@@ -7,7 +7,7 @@ hif_partition,excepted_endpoints,0
 hif_partition,exceptions,3
 hif_partition,hold_slack_ns,0.00574
 hif_partition,period_ns,0.709
-hif_partition,power_mw,123.381
+hif_partition,power_mw,123.37
 hif_partition,setup_slack_ns,0.012672
 hif_partition,synth_cells,79236
 hif_partition,timed_endpoints,96599
