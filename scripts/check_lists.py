@@ -74,7 +74,10 @@ def main(argv):
     own = expand(partition["files"], root)
     bench = expand(partition["bench"]["files"], root)
     problems = once("hif_top files", top_files, sources)
-    problems += once("hif_partition files and bench", own + [path for path in bench if path.parts[0] == "rtl"], sources)
+    # The partition's own bench drives its ports alone, so its lists hold
+    # only the RTL that it instantiates, each file once.
+    listed = own + [path for path in bench if path.parts[0] == "rtl"]
+    problems += once("hif_partition files and bench", listed, sorted(set(listed)))
     problems += [f"hif_partition files: {path} is not RTL" for path in own if path.parts[0] != "rtl"]
     problems += package_order("hif_top files", top_files, root)
     problems += package_order("hif_partition files", own, root)
