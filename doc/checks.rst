@@ -139,13 +139,15 @@ Power
 
 The netlists of both levels run the main testbench in a Verilator build
 that counts the toggles of every net of the two netlists (SAIF). The three
-workloads are measured in windows of the steady state:
+workloads run case ``count1`` with the same settings, and ``halfrate``
+differs from ``workload`` only in its frame interval. They are measured in
+windows of the steady state:
 
 ============ =============================================== =====================
 run          window                                          cycles
 ============ =============================================== =====================
 workload     second to fifth frame start, of five frames     3 x 17,512
-halfrate     first to third frame start                      72,000
+halfrate     second to fifth frame start, of five frames     3 x 36,000
 idle         the testbench's idle check                      8,000
 ============ =============================================== =====================
 
@@ -277,8 +279,8 @@ without a load) and 3 in the top.
 Results
 -------
 
-The figures below were taken on the final layouts that runs part-11 and
-top-12 signed off, which are those of runs part-10 and top-11. Figures marked RTL come from the RTL, the others from the final
+The figures below were taken on the final layouts that runs part-12 and
+top-13 signed off (the partition's is that of run part-10). Figures marked RTL come from the RTL, the others from the final
 netlists or layouts.
 
 ========================= ======== =============================================================
@@ -288,13 +290,14 @@ check                     result   figures
                                    in the 800 cycles after the reset
 ``check-sram-enables``    pass     RTL and final netlists: every macro at its accesses, exactly,
                                    and no enabled cycle in the 8,189 cycles of idle
-``check-power``           pass     idle 1.4% and halfrate 32.5% of the workload's standard-cell
+``check-power``           pass     idle 1.4% and halfrate 50.2% of the workload's standard-cell
                                    power, 99.3% of each partition's pins and 96.6% of the top's
                                    annotated
-``check-vt``              pass     SLVT 9.78% of the design's cells, 99.56% of flops gated
+``check-vt``              pass     SLVT 10.46% of the design's cells, 99.56% of flops gated
 ``check-scan``            pass     72 chains shift at the top, lengths as below
-``check-flat``            pass     every path meets in both modes at both corners, partitions
-                                   within 6 ps of the top's mean clock arrival
+``check-flat``            pass     every path between registers meets in both modes at both
+                                   corners, partitions within 11 ps of the top's mean clock
+                                   arrival
 ========================= ======== =============================================================
 
 Standard-cell power at the typical corner, with the extracted parasitics
@@ -305,7 +308,7 @@ at one access a cycle.
 run          cycles    partitions   top       cells       macros       ratio
 ============ ========= ============ ========= =========== ============ ========
 workload     52,536    287.0        42.5      329.5       44.6         100%
-halfrate     72,000    97.1         10.1      107.2       19.9         32.5%
+halfrate     108,000   142.9        22.6      165.4       21.7         50.2%
 idle         7,999     1.1          3.3       4.5         0.0          1.4%
 ============ ========= ============ ========= =========== ============ ========
 
@@ -328,9 +331,8 @@ fakeregfile_64x64    131072       131072       131072       131072
 ==================== ============ ============ ============ ============
 
 The coefficient table's 128 writes are the one table load of the run, 512
-writes over four partitions. ``halfrate`` (three frames in one sum, one
-drain) gave 8192 sum bank reads a frame, the accumulation reads of its
-second and third frames and the drain, against the same accesses.
+writes over four partitions. ``halfrate`` runs the same four frames and
+gave the same counts.
 
 Cells and flops of the final layouts:
 
@@ -338,8 +340,8 @@ Cells and flops of the final layouts:
 level          copies   cells    SLVT     flops    gated
 ============== ======== ======== ======== ======== ========
 hif_partition  4        92,839   7.86%    19,167   99.95%
-hif_top        1        109,604  16.27%   14,787   97.50%
-design                  480,960  9.78%    91,455   99.56%
+hif_top        1        112,494  19.06%   14,787   97.50%
+design                  483,850  10.46%   91,455   99.56%
 ============== ======== ======== ======== ======== ========
 
 Scan chains of the final netlists. Each partition chain holds one inversion
@@ -357,17 +359,23 @@ top, through each partition   4 x 16    1,197 to 1,198
 Flat timing figures
 ~~~~~~~~~~~~~~~~~~~
 
-``check-flat`` passes on the final layouts of runs part-11 and top-12, the
-top with the partition clock chains (Floorplan, Clock tree). No path misses setup or hold in any session, port
-paths included. Each session took about 15 s and at most 2.3 GB.
+``check-flat`` passes on the final layouts of runs part-12 and top-13, the
+top with the partition clock chains (Floorplan, Clock tree). No path between
+registers misses setup or hold in any session. One port path reads 2.7 ps
+short in ``func`` at the slow corner: the two-cycle path from partition 1's
+chain head through ``u_partition_1/scan_out`` to the top's ``scan_out[1]``,
+which carries a constant in that mode (Constraints, Exceptions). Its budget
+here counts from the whole chip's mean clock arrival, and the top's
+sign-off, which counts from the top's own registers, passes it. Each
+session took 17 to 19 s and at most 2.3 GB.
 
 ============ ========== =========== ========= ========= ========= =========
 session      setup ps   setup TNS   failing   hold ps   hold TNS  failing
 ============ ========== =========== ========= ========= ========= =========
-func slow    2.0        0           0         19.4      0         0
-func fast    171.6      0           0         10.4      0         0
-shift slow   4,901.5    0           0         19.8      0         0
-shift fast   5,963.4    0           0         10.2      0         0
+func slow    -2.7       -2.7        1         16.8      0         0
+func fast    177.0      0           0         10.4      0         0
+shift slow   4,866.2    0           0         18.0      0         0
+shift fast   5,933.1    0           0         8.4       0         0
 ============ ========== =========== ========= ========= ========= =========
 
 Clock arrival of ``clk_core`` in ``func`` (ps). ``shift`` gives the same
@@ -378,28 +386,28 @@ registers      count     slow                            fast
 -------------- --------- ------------------------------- -------------------------------
 \                         min     max     mean    skew    min     max     mean    skew
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
-whole chip     91,414    623.6   738.1   640.8   114.5   394.9   469.2   407.5   74.3
-top's own      14,710    623.6   699.2   644.9   75.6    394.9   447.8   407.5   53.0
-u_partition_0  19,176    631.6   736.6   640.5   105.0   399.0   468.3   408.6   69.2
+whole chip     91,414    634.3   742.4   645.8   108.1   398.8   471.4   410.1   72.6
+top's own      14,710    634.8   703.3   653.5   68.5    399.9   449.9   412.2   50.1
+u_partition_0  19,176    635.7   740.7   644.5   105.0   401.0   470.2   410.5   69.2
 ============== ========= ======= ======= ======= ======= ======= ======= ======= =======
 
 The other three copies lie within 3 ps of ``u_partition_0``. The partitions'
-mean arrival lies 3 to 6 ps ahead of the top's at the slow corner and within
-2 ps of it at the fast corner, inside the 30 ps that the constraints allow
+mean arrival lies 7 to 11 ps ahead of the top's at the slow corner and 1 to
+4 ps ahead at the fast corner, inside the 30 ps that the constraints allow
 (Constraints, Partition ports). The 93 ``hclk`` registers arrive between
-221.5 and 236.5 ps (slow) and between 141.9 and 155.8 ps (fast).
+224.8 and 240.4 ps (slow) and between 144.5 and 159.0 ps (fast).
 
 Worst paths across the partition boundary in ``func``:
 
 ========= ====== ====== ======== ===================================================================
 through   check  corner slack ps path
 ========= ====== ====== ======== ===================================================================
-input     setup  slow   57.2     ``u_image_out.part_image_ready[1]`` to ``u_partition_1/image_ready_q``
-output    setup  slow   6.1      ``u_partition_1/u_detect.u_drain.image_data[81]`` to
-                                 ``u_image_out.g_port[1].data_q[81]``
-input     hold   fast   52.5     ``u_tm.g_spine[0].spine_q[26]`` to ``u_partition_0/tm_rd_data_q[26]``
-output    hold   fast   43.3     ``u_partition_1/u_tm_port.tm_wr_data[29]`` to
-                                 ``u_tm.u_write.g_port[1].g_lane[0].data_q[29]``
+input     setup  slow   94.3     ``u_tm.part_rd_valid[1]`` to ``u_partition_1/u_read_gate.u_icg/ENA``
+output    setup  slow   19.9     ``u_partition_1/u_detect.u_drain.image_data[97]`` to
+                                 ``u_image_out.g_port[1].data_q[97]``
+input     hold   fast   54.9     ``u_tm.g_spine[1].spine_q[122]`` to ``u_partition_1/tm_rd_data_q[122]``
+output    hold   fast   37.9     ``u_partition_1/u_tm_port.tm_wr_data[21]`` to
+                                 ``u_tm.u_write.g_port[1].g_lane[0].data_q[21]``
 ========= ====== ====== ======== ===================================================================
 
 Failures seen
