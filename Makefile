@@ -45,7 +45,7 @@ OWN_CHECKS = check-fourstate check-sram-enables check-power check-vt check-scan 
   $(addprefix check-floorplan-,$(LEVELS))
 signoff: $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
 
-signoff-hif_top: signoff-hif_partition
+signoff-hif_top: signoff-hif_partition bumps
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-% check-lists
 	$(SIGNOFF_RUN) signoff/$*.toml --out $(REPORTS)/$*
