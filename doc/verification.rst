@@ -46,6 +46,8 @@ file                             content
                                  for each sum a line ``S index`` and 128 lines ``R row hash``
 ``CASE.image``                   for the basic case only, the first sum's 16384 pixels in raster
                                  order, eight hex digits each (generated)
+``partition_TEST.trace``         the ports of partition 0 in the main bench's run ``+test=TEST``,
+                                 for the partition bench (generated)
 ================================ ====================================================================
 
 Generated files start with a comment line (``#`` in text files, ``//`` in
@@ -63,12 +65,14 @@ watchdog. Together they cover:
 
 * a sustained workload of back-to-back frames that prints
   ``FIGURE frame_cycles N`` (steady-state cycles between frame starts) and
-  gives the activity for power, plus half-rate (one frame every 36,000
-  cycles) and idle (configured, running, no frames) workloads;
+  gives the activity for power, plus half-rate (the same frames, one every
+  36,000 cycles) and idle (configured, running, no frames) workloads, all
+  three on case ``count1`` and its settings;
 * each reset alone in mid-traffic, both together, at the minimum length of
   8 ``hclk`` cycles, from a random start state, in each cycle of an AHB
   transfer, and an access in the first cycle after each reset ends;
-* image back-pressure and sensor stalls, ``sensor_sof`` errors, abort of a
+* image back-pressure and sensor stalls, ``sensor_sof`` errors, format
+  errors enough to carry ``FORMAT_COUNT`` into its second byte, abort of a
   partial sum followed by a table load and a new sum, frame counts 1 and 256
   (256 as a model check with shortened timing where the bench cannot fit it),
   carrier offsets at the window edges (``cx`` and ``cy`` of 0, 63, 64, 191,
@@ -90,19 +94,65 @@ every TM write word holds one bin.
 Partition bench
 ---------------
 
-``tb/hif_partition_tb.sv`` drives one partition (``partition_id`` 1) through
-its own ports, as the Rules of the partition port allow. It reaches a rule
-that the top-level bench cannot, because the top holds the pass settings
-steady for the whole pass: the partition takes ``pass_num``, ``pass_shift``,
-``pass_det_shift`` and ``pass_first`` in the ``pass_start`` cycle alone.
-Pass 2, and pass 4 with its drain, each run twice with the same data and the
-same settings in the ``pass_start`` cycle. In the second run the four
-settings take random values in every other cycle, most detection shifts
-large enough to clip every pixel, and both runs must give the same TM writes
-with their cycle offsets, saturation events, peak and drained image.
+``tb/hif_partition_tb.sv`` is the partition's own bench. It drives one
+partition through its ports alone, in five runs. Three runs replay the
+traffic that the main bench gives partition 0, and two (seeds 1 and 2) are
+directed runs.
 
-The bench also checks results that follow from the Lane arithmetic section
-alone.
+A replay drives the recorded inputs in every cycle and compares each output
+in the cycles where the Interface chapter defines it: ``tm_wr_bin`` and
+``tm_wr_data`` of a lane with its ``tm_wr_valid``, ``pass_peak`` with
+``pass_done``, ``image_sof``, ``image_eof`` and ``image_data`` with
+``image_valid``, ``mbist_fail`` with ``mbist_done``, and the valid, done and
+event outputs in every cycle. The bench holds ``rst_n`` low for 8 cycles
+before the trace starts, and comparison begins after the trace's own reset
+has held for 4 cycles, so no output is judged before the reset has acted.
+Any difference fails the run.
+
+============ ==================================== ======= ======= ==============================================
+run          traffic                              cycles  trace   covers
+============ ==================================== ======= ======= ==============================================
+``workload`` main bench ``workload`` (``count1``, 84,009  3.0 MB  sustained workload and the activity for
+             four frames)                                         power, ``FIGURE frame_cycles`` (17,512)
+``mbist``    main bench ``mbist``, up to the      61,425  7 KB    MBIST clean and with each stuck bit of the
+             first pass                                           main bench's run, the table load after it
+``bfp``      main bench ``bfp``, first frame      26,303  0.7 MB  shifts of 0 over a still scene, saturation in
+                                                                  every pass
+seed 1, 2    directed                             17,000          pass settings taken with ``pass_start``
+                                                                  alone, lane arithmetic
+============ ==================================== ======= ======= ==============================================
+
+``make cases`` records the traces. ``tests/gen/partition_trace.sv``
+instantiates ``hif_tb`` in the four-state simulator and samples the ports of
+``hif_tb.dut.u_partition_0``, and the fault settings of the macro models, at
+each falling edge of ``clk_core``. A trace is hex text with one line for each
+cycle in which something changed: the cycles since the previous line, a mask
+of the groups that changed and their new values. ``+passes=N`` ends a trace
+before the next pass starts. A trace is kept only when the main bench's test
+passes and no defined output is unknown. The expected outputs come from the
+RTL in a run whose image the main bench checks against the reference model,
+so the replays check that the partition still matches that run, not its
+results on their own. ``make cases`` must be run again after any change to
+the partition, to the top's partition ports or to these three main bench
+tests. The partition's power is taken from the ``workload`` replay.
+
+The replays leave out a reset in mid-traffic, sums of more than two frames,
+detection shifts of 32 or more at a pass start, and the flow, half-rate and
+abort traffic. The main bench covers these at the top, where the partition
+runs as RTL.
+
+The directed runs reach a rule that the main bench cannot, because the top
+holds the pass settings steady for the whole pass: the partition takes
+``pass_num``, ``pass_shift``, ``pass_det_shift`` and ``pass_first`` in the
+``pass_start`` cycle alone. Pass 2, and pass 4 with its drain, each run twice
+with the same data and the same settings in the ``pass_start`` cycle. In the
+second run the four settings take random values in every other cycle, most
+detection shifts large enough to clip every pixel, and both runs must give
+the same TM writes with their cycle offsets, saturation events, peak and
+drained image.
+
+The directed runs also check results that follow from the Lane arithmetic
+section alone.
 
 ================================================ ===========================================================
 case                                             expected
@@ -125,25 +175,21 @@ outside any operation                            ``mbist_done`` and ``mbist_fail
                                                  pass, one ``pass_done`` a pass
 ================================================ ===========================================================
 
-It runs with seeds 1 and 2, about 17,000 cycles each. The sign-off
-configuration of the partition lists it as an extra bench, which the
-sign-off command counts for coverage and mutants but not at a release. At a
-release the partition's control mutants are those of the top-level bench
-alone, 13 of 20 against the bar of 14, so a release run of the partition
-fails that check.
+The directed runs take about 17,000 cycles each.
 
 Completeness
 ------------
 
-The sign-off command measures how much of the RTL the benches reach and how
-many drawn mutants they catch, at each level. The partition's figures count
-both benches (runs part-11 and top-11).
+The sign-off command measures how much of the RTL each level's own bench
+reaches and how many drawn mutants it catches, which is what counts at a
+release (runs part-12 and top-13, both release runs).
 
 =================================== ================ ================ =========================
 measure                             partition        top              bar
 =================================== ================ ================ =========================
-lines reached                       99.8%            99.4%            90%
-branches reached                    99.5%            98.7%            90%
+own bench                           partition bench  main bench
+lines reached                       99.6%            99.4%            90%
+branches reached                    99.4%            98.7%            90%
 mutants caught, over all modules    28 of 30         27 of 30         26 of 30
 mutants caught, control logic       15 of 20         16 of 20         14 of 20
 =================================== ================ ================ =========================
@@ -152,16 +198,21 @@ Coverage runs in CI at both levels. The bench also runs on the synthesized
 and final netlists of both levels from three random start states and from all
 ones.
 
-Five control mutants survive both benches in the partition. Each was traced
-one by one. Each changes a register that is loaded again before it is used,
-or only keeps a clock running, and none changes what the ports or registers
-show under the stimulus that the specification allows. They are within the
-bar. A core reset reaches the partition a few cycles after the top's and
-restarts every lane with a first sample, which the reasons below rely on.
+Seven mutants survive the partition's own bench, two of the draw over all
+modules and five of the control draw. Each was traced one by one. Each
+changes a register that is loaded again before it is used, or only keeps a
+clock running, and none changes what the ports or registers show under the
+stimulus that the specification allows. They are within the bars. A core
+reset reaches the partition a few cycles after the top's and restarts every
+lane with a first sample, which the reasons below rely on.
 
 =============================================== ===============================================================
 mutant                                          why no port shows it
 =============================================== ===============================================================
+``hif_lane_input`` reset value of ``count``     Every sample after a reset carries a first flag, which sets
+(bit 1 inverted)                                the index to 0, so the count's reset value is never used.
+``hif_lane_bf_flop`` ``u_c1.cur_tag[5]``        The tag flips in every cycle, but the next stage reads it only
+inverted                                        at even positions, where it is right.
 ``hif_tm_port`` ``pass4_start`` in every pass   Detection loads its settings at every pass start, and pass 4
                                                 loads them again before its first sample. Detection input is
                                                 still gated by ``pass4_active``.
@@ -178,4 +229,37 @@ inverted                                        tag at its block start. Its inpu
 gate is clocked                                 root clocks keep running. The sequence holds with
                                                 ``running`` clear, and the compare outputs stay low without
                                                 ``bist_active``, so ``done`` and ``fail`` keep their values.
+=============================================== ===============================================================
+
+Seven mutants survive the main bench at the top, three of the draw over all
+modules and four of the control draw. Each was traced one by one, and none
+changes what the ports or registers show under the stimulus that the
+specification allows within the bench's time.
+
+=============================================== ===============================================================
+mutant                                          why no port shows it
+=============================================== ===============================================================
+``hif_image_out`` ``pushing`` stuck at 1        Partition 0 sees ``image_ready`` high outside a drain, where its
+                                                drain does not read it.
+``hif_ahb_slave`` ``taken`` inverted            ``taken`` toggles in every ``clk_core`` cycle, which only adds
+                                                wait states (transfers of 7 to 12 ``hclk`` cycles against 7 or
+                                                9). The flag matters only when an AHB reset ends before the core
+                                                answers, and the shortest reset outlasts every answer.
+``hif_lane_bf_ram`` ``stage_pending`` reset     One write after a reset, to address 0 of the 128-sample line,
+to 1 (partition 3, lane 0)                      which the first sample of a transform writes again before any
+                                                read.
+``hif_lane_bf_ram`` ``stage_pending`` set for   The 64-sample line is also written in blocks that carry no real
+every sample (partition 1, lane 1)              data, each write after the last read of its address. Reads
+                                                follow the tag of the block that wrote the address, so none
+                                                takes these words.
+``hif_top_counter`` bit 1 of the increment of   The top byte of ``FORMAT_COUNT`` changes only after 2^24 format
+``FORMAT_COUNT[31:24]`` stuck at 1              errors, 2,048 frames with every beat flagged, about half an hour
+                                                of simulation. The flow run's 1,890 format errors reach the
+                                                second byte only.
+``hif_mbist`` ``running`` ignored at a start    The register file answers MBIST_START with ERROR from the
+                                                request to the end of the run, so no start reaches a running
+                                                MBIST.
+``hif_mbist`` ``part_mbist_start`` also in the  The partitions take an extra start eight cycles early and
+first cycle of a run                            restart at the usual one, so their results and timing do not
+                                                change.
 =============================================== ===============================================================
