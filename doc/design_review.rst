@@ -126,6 +126,6 @@ runs are named by their ``+test`` argument.
      - serious
      - The shift mode's SDC leaves ``scan_en`` free with both domains on the
        one test clock, so capture paths are timed for setup and hold.
-     - sign-off slack in the shift mode: passes on the routed partition
-       (run part-6); at the top the capture hold from the request flop to the
-       first core synchronizer flop has 53 ps of slack on the placed layout
+     - sign-off slack in the shift mode, setup and hold at the slow, typical
+       and fast corners, on the routed layouts: partition run part-12 (worst
+       hold +5.7 ps, fast) and top run top-13 (worst hold +8.1 ps, fast)
