@@ -95,6 +95,6 @@ tools listed in `tools/README.rst`, Verilator 5, OpenROAD, KLayout and Python
 | `make check-floorplan` | holds the placed layouts to the floorplan and scan targets |
 | `make early` | the sign-off command's early checks on each level's placed layout |
 | `make -k signoff` | rebuilds every level from a clean checkout, runs the whole sign-off of each level and then the project's own checks, and lists each part that failed |
-| `bash .ci/run` | what CI runs on every landing: about 41 minutes on this machine, with independent steps side by side, of which the top's routing check alone takes 23 to 26 minutes after its layout |
+| `bash .ci/run` | what CI runs on every landing: 37 minutes for 21 steps on a fresh checkout of this state (41 while other work shared the machine), with independent steps side by side; the top's routing check alone takes 23 to 26 minutes after its layout |
 
 Build outputs go to `build/`, which is never committed.
