@@ -18,7 +18,10 @@ workload, the second to the fifth start of five frames (three intervals,
 ``test_idle`` already used case ``count1`` and the workload's four settings.
 It does not load the coefficient table, which no idle cycle reads.
 ``bfp_clip`` moved into the ``edges`` run, so the clipped pass 1 stays
-covered.
+covered. The flow run now flags every 13th beat, 1,890 format errors, and
+fails unless ``FORMAT_COUNT`` passes 255. A scratch copy of the bench with
+the old spacing of 97 beats failed it (``flow: FORMAT_COUNT stayed within
+its first byte`` at 252 format errors).
 
 ``make check-power`` ran on the final netlists and extracted parasitics of
 runs part-12 and top-13 (83 minutes, most of it the Verilator build of the

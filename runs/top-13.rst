@@ -104,3 +104,14 @@ sum, against 3%                             2.48%           2.61%
 The partition's drop is its own run's, fed over its M6 supply pins, so the
 sum takes the worst partition drop and the worst top drop together, wherever
 they lie. All of these figures rest on the SRAM power estimates.
+
+Reproduction
+------------
+
+``runs/signoff.csv`` was renewed from this layout afterwards with
+``signoff run signoff/hif_top.toml -j 4 --only
+placement,slack,routing,power,constrained --record`` (33 minutes). CI's
+script was then run on a fresh checkout of commit ``4b17615`` with an empty
+build folder and an empty home. It passed 21 of 21 steps in 37 minutes,
+beside that run, and the final DEFs and netlists of both levels, and the
+generated bump feed points, were identical to those signed off here.
