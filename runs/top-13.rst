@@ -17,9 +17,9 @@ Cause and fix
 
 The signed-off grid had M8 and M9 straps of 1.6 um, one pair every 12.5 um
 on M8 and every 25 um on M9. The same drop analysis (OpenROAD's
-``analyze_power_grid`` with run top-12's power of each instance) was run by
-hand on that layout, with the feed points moved to the net's M9 strap under
-each pad. VDD dropped 4.29%
+``analyze_power_grid`` with run top-12's power of each instance) was run
+outside the sign-off command on that layout, with the feed points moved to
+the net's M9 strap under each pad. VDD dropped 4.29%
 (30.1 mV) and VSS 3.18% (22.3 mV), against the top's share of 2.0%. The
 worst drops sat at partition pins between the bump columns, 13 to 19 mV
 over the spine's cells, and fed along the straps the same layout had
@@ -34,9 +34,9 @@ pitch and every pad covers three straps of its net on each layer. The M8 to
 M9 vias fill every crossing of a net's straps (cut pitch 0.114 um). M7 and
 the levels below are unchanged. The top was rebuilt with ``make gds-hif_top``
 (10 minutes). Placement is the same, and the router gave a slightly
-different final netlist: wire length +0.9%, cells -0.2%. The same manual IR
-script on the rebuilt layout, with the generated feed points, gave 1.61% and
-1.75%.
+different final netlist: wire length +0.9%, cells -0.2%. The same analysis
+outside the sign-off command on the rebuilt layout, with the generated feed
+points, gave 1.61% and 1.75%.
 
 The whole run was ``signoff run signoff/hif_top.toml -j 4 --release`` (at
 commit ``920442e``), after the partition's release run part-12 had passed.
@@ -85,8 +85,8 @@ lies at a pin of ``u_partition_3``.
 static IR drop at the workload's power      VDD             VSS             feed
 =========================================== =============== =============== ===============
 top-12 grid, signed off (run top-12)        1.145%          1.572%          every M9 strap
-top-12 grid, fed at the bumps (by hand)     4.29%           3.18%           bump pads
-new M8/M9 grid, fed at the bumps (by hand)  1.61%           1.75%           bump pads
+top-12 grid, at the bumps, own analysis     4.29%           3.18%           bump pads
+new M8/M9 grid, at the bumps, own analysis  1.61%           1.75%           bump pads
 new M8/M9 grid, run top-13                  1.61%           1.75%           bump pads
 =========================================== =============== =============== ===============
 
