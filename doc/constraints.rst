@@ -203,14 +203,19 @@ exception                                   mode     reason
 two cycles of setup from ``scan_in``,       func     Only deselected inputs of scan flops and chain
 hold at the same edge                                heads take them while ``scan_en`` and
                                                      ``test_mode`` are 0, which the equivalence of
-                                                     both levels proves. The 240 um from the south
-                                                     pins to the partitions' pin groups does not fit
-                                                     in the 70% of a cycle that a scan port leaves.
-                                                     A bound stays, so the ports remain synchronous
-                                                     inputs of ``clk_core``.
+                                                     both levels proves. Both benches also drive
+                                                     ``scan_in`` with random values in this mode and
+                                                     still match their expected results. The 240 um
+                                                     from the south pins to the partitions' pin
+                                                     groups does not fit in the 70% of a cycle that
+                                                     a scan port leaves. A bound stays, so the ports
+                                                     remain synchronous inputs of ``clk_core``.
 two cycles of setup through the             func     The partitions' chain heads load only while
 partitions' ``scan_out`` pins, hold at                ``test_mode`` is 1 and hold in this mode, which
-the same edge                                        the same equivalence shows. They are 240 um
+the same edge                                        the same equivalence shows. The assertions
+                                                     ``scan_out_held`` of the partition bench and
+                                                     ``partition_scan_out_held`` of the main bench
+                                                     check it in every run. The heads are 240 um
                                                      from the south pins.
 ``test_mode`` held at 1                     shift    Tied high by the tester, so ``clk_core`` clocks
                                                      the ``hclk`` domain and the reset pins drive the

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part
 in it. Each finding below gives the failing case that was shown, its severity,
 the fix now in the specification, and the test or run that covers it. A
-second set of cases (C1 to C5) came from a later reading of the plan. Bench
+second set of cases (C1 to C6) came from a later reading of the plan. Bench
 runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -130,3 +130,14 @@ runs are named by their ``+test`` argument.
        and fast corners, on the routed layouts: partition run part-12 (worst
        hold +5.7 ps, fast) and top run top-13 (worst hold +4.7 ps, fast, a
        removal check on ``hresetn``, and +8.1 ps between registers)
+   * - C6
+     - A partition chain head that loaded ``scan_in`` while ``test_mode``
+       was 0 would change ``scan_out`` in functional mode. Neither the
+       two-cycle setup from ``scan_in`` nor the one through the partitions'
+       ``scan_out`` pins would then hold.
+     - serious
+     - The chain heads load only while ``test_mode`` is 1. Both benches
+       drive ``scan_in`` with random values in functional mode.
+     - assertions ``scan_out_held`` (partition bench) and
+       ``partition_scan_out_held`` (main bench), in every run; both fail
+       on a copy of the RTL whose chain heads load in every cycle

@@ -67,7 +67,11 @@ watchdog. Together they cover:
   ``FIGURE frame_cycles N`` (steady-state cycles between frame starts) and
   gives the activity for power, plus half-rate (the same frames, one every
   36,000 cycles) and idle (configured, running, no frames) workloads, all
-  three on case ``count1`` and its settings;
+  three on case ``count1`` and its settings. The sustained workload also
+  prints ``FIGURE steady_from_ns`` and ``FIGURE steady_to_ns``, the times at
+  which the second and the last frame start are accepted. These bound the
+  power window, which then holds frames 2 and 3 of the default four and
+  leaves out the configuration and the pipeline fill;
 * each reset alone in mid-traffic, both together, at the minimum length of
   8 ``hclk`` cycles, from a random start state, in each cycle of an AHB
   transfer, and an access in the first cycle after each reset ends;
@@ -91,6 +95,15 @@ Assertions in the bench and in the RTL: no SRAM is enabled in a cycle
 without an access, no TM bank is asked for two accesses in one cycle, and
 every TM write word holds one bin.
 
+While ``test_mode`` and ``scan_en`` are 0, every run drives ``scan_in`` with
+a random value in each ``clk_core`` cycle, from ``$urandom`` seeded with
+``+seed``. Assertion ``partition_scan_out_held`` checks that
+``scan_out[71:8]``, the partitions' chain heads, never changes after the
+power-on reset. ``scan_out[7:0]`` are not checked, because in the final
+netlist they are the top's own chain tails and follow functional flops.
+Both facts back the multicycle paths of the functional mode (see the
+Exceptions section of the Constraints chapter).
+
 Partition bench
 ---------------
 
@@ -108,6 +121,13 @@ event outputs in every cycle. The bench holds ``rst_n`` low for 8 cycles
 before the trace starts, and comparison begins after the trace's own reset
 has held for 4 cycles, so no output is judged before the reset has acted.
 Any difference fails the run.
+
+While ``test_mode`` is 0 a replay drives ``scan_in`` with a random value in
+every cycle in place of the recorded one, from ``$urandom`` seeded with
+``+seed``, as the directed runs do. The output comparison therefore also
+shows that ``scan_in`` reaches no result. Once ``rst_n`` has been low for
+4 cycles, assertion ``scan_out_held`` checks in every run that ``scan_out``
+never changes while ``test_mode`` and ``scan_en`` are 0.
 
 ============ ==================================== ======= ======= ==============================================
 run          traffic                              cycles  trace   covers
@@ -134,7 +154,11 @@ RTL in a run whose image the main bench checks against the reference model,
 so the replays check that the partition still matches that run, not its
 results on their own. ``make cases`` must be run again after any change to
 the partition, to the top's partition ports or to these three main bench
-tests. The partition's power is taken from the ``workload`` replay.
+tests. The partition's power is taken from the ``workload`` replay,
+between its second and its last pass 1 start. The replay prints the first
+as ``FIGURE steady_from_ns`` when it is driven, and the second as
+``FIGURE steady_to_ns`` at the end of the trace, with the time at which it
+was driven.
 
 The replays leave out a reset in mid-traffic, sums of more than two frames,
 detection shifts of 32 or more at a pass start, and the flow, half-rate and

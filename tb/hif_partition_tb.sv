@@ -327,6 +327,30 @@ module hif_partition_tb;
     end
   end
 
+  // The chain heads load only in test mode. The top's multicycle paths from
+  // scan_in and through scan_out rely on that, so in functional mode scan_in
+  // takes a random value in every cycle and scan_out must hold.
+  logic [15:0] scan_recorded = 0;
+  logic [15:0] scan_out_previous;
+  bit          scan_sampled = 0;
+  int          reset_edges = 0;
+
+  function automatic void drive_scan();
+    scan_in = test_mode ? scan_recorded : 16'($urandom);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_n && reset_edges < 4) reset_edges++;
+    if (scan_sampled && !test_mode && !scan_en)
+      scan_out_held: assert (scan_out === scan_out_previous)
+        else begin
+          errors++;
+          $error("scan_out changed from %h to %h with test_mode and scan_en at 0", scan_out_previous, scan_out);
+        end
+    scan_out_previous = scan_out;
+    scan_sampled = reset_edges == 4 && !test_mode && !scan_en;
+  end
+
   // stimulus, all inputs change at the falling edge
   settings_t held = '0;
   bit        scramble = 0;
@@ -360,6 +384,7 @@ module hif_partition_tb;
     tm_rd_lane = 0;
     tm_rd_data = 0;
     drive_settings(scramble ? random_settings() : held);
+    drive_scan();
     if (ready_left == 0) begin
       image_ready = !image_ready;
       ready_left = image_ready ? 1 + int'(next_random() % 24) : 1 + int'(next_random() % 12);
@@ -734,6 +759,7 @@ module hif_partition_tb;
   longint       compared = 0;
   int           mismatches = 0;
   longint       pass1_starts [$];
+  realtime      pass1_times [$];
 
   function automatic string scope_text(input logic [511:0] bits);
     string text = "";
@@ -749,7 +775,7 @@ module hif_partition_tb;
       SETTINGS: {pass_first, pass_det_shift, pass_shift, pass_num} = value[15:0];
       READ:     tm_rd_data = value[255:0];
       COEF:     {coef_wr_addr, coef_wr_data} = value[70:0];
-      SCAN:     scan_in = value[15:0];
+      SCAN:     scan_recorded = value[15:0];
       FAULT: begin
         hif_sram_fault_pkg::fault_kind  = int'(value[127:96]);
         hif_sram_fault_pkg::fault_word  = int'(value[95:64]);
@@ -833,7 +859,12 @@ module hif_partition_tb;
         due += longint'(delta);
       end
       if (due == trace_cycle && mask == 0) break;
-      if (pass_start && pass_num == 2'd0) pass1_starts.push_back(trace_cycle);
+      drive_scan();
+      if (pass_start && pass_num == 2'd0) begin
+        pass1_starts.push_back(trace_cycle);
+        pass1_times.push_back($realtime);
+        if (name == "workload" && pass1_starts.size() == 2) $display("FIGURE steady_from_ns %0.3f", $realtime);
+      end
       if (comparing) compare_outputs();
       trace_cycle++;
     end
@@ -845,6 +876,8 @@ module hif_partition_tb;
     if (name == "workload") begin
       if (pass1_starts.size() < 3) fail("workload: fewer than three frames");
       else $display("FIGURE frame_cycles %0d", pass1_starts[$] - pass1_starts[$ - 1]);
+      // the power window ends at the last frame's pass 1, known only here
+      if (pass1_times.size() >= 2) $display("FIGURE steady_to_ns %0.3f", pass1_times[$]);
     end
   endtask
 
@@ -854,6 +887,7 @@ module hif_partition_tb;
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($urandom(seed));
     random_state = 32'(seed) ^ 32'h2545_F491;
     if (random_state == 0) random_state = 1;
 

@@ -42,6 +42,10 @@ module hif_sensor_driver (
         position = 1;
         last_start = core_cycle;
         sof_cycles.push_back(core_cycle);
+        // the steady power window, from the second frame start to the last
+        if (steady_last_start > 0 && sof_cycles.size() == 2) $display("FIGURE steady_from_ns %0.3f", $realtime);
+        if (steady_last_start > 0 && sof_cycles.size() == steady_last_start)
+          $display("FIGURE steady_to_ns %0.3f", $realtime);
       end else if (position > 0) begin
         position = (position == FRAME_BEATS - 1) ? 0 : position + 1;
       end else begin

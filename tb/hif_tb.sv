@@ -33,6 +33,9 @@ module hif_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic         irq;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [71:0]  scan_in = 0;
   logic [71:0]  scan_out;
 
   hif_top dut (
@@ -60,9 +63,9 @@ module hif_tb;
     .hresp        (hresp),
     .hrdata       (hrdata),
     .irq          (irq),
-    .scan_en      (1'b0),
-    .test_mode    (1'b0),
-    .scan_in      (72'b0),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
     .scan_out     (scan_out)
   );
 
@@ -117,6 +120,37 @@ module hif_tb;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // random scan inputs in functional mode
+  initial begin
+    int scan_seed;
+    scan_seed = 1;
+    void'($value$plusargs("seed=%d", scan_seed));
+    void'($urandom(scan_seed));
+    forever begin
+      @(negedge clk_core);
+      if (!test_mode && !scan_en) scan_in = {8'($urandom), $urandom, $urandom};
+    end
+  end
+
+  // The partitions' chain heads (scan_out[71:8]) load only in test mode,
+  // which the multicycle paths through them rely on. scan_out[7:0] are the
+  // top's own chain tails in the final netlist and follow functional flops,
+  // so they are not checked.
+  logic [71:8] heads_previous;
+  bit          heads_sampled = 0;
+
+  always @(posedge clk_core) begin
+    if (heads_sampled && !test_mode && !scan_en)
+      partition_scan_out_held: assert (scan_out[71:8] === heads_previous)
+        else begin
+          errors++;
+          $error("scan_out[71:8] changed from %h to %h with test_mode and scan_en at 0", heads_previous,
+                 scan_out[71:8]);
+        end
+    heads_previous = scan_out[71:8];
+    heads_sampled = monitors_armed && !test_mode && !scan_en;
+  end
 
   always @(posedge clk_core)
     if (core_cycle > watchdog) begin
@@ -399,6 +433,7 @@ module hif_tb;
     longint gaps [$];
     void'($value$plusargs("frames=%d", frames));
     watchdog = 60000 + 24000 * frames;
+    steady_last_start = frames;
     run_case(case_or("count1"), frames);
     for (int i = 1; i < sof_cycles.size(); i++) gaps.push_back(sof_cycles[i] - sof_cycles[i - 1]);
     if (gaps.size() < 2) begin

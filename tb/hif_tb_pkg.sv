@@ -112,6 +112,7 @@ package hif_tb_pkg;
   int     image_base = 0;
   longint image_beats = 0;
   longint sof_cycles[$];
+  int     steady_last_start = 0;
 
   // case contents
   string          case_name = "";

@@ -73,7 +73,8 @@ module partition_trace;
                              hif_tb.dut.u_partition_0.pass_shift, hif_tb.dut.u_partition_0.pass_num});
     value[READ] = known(hif_tb.dut.u_partition_0.tm_rd_data);
     value[COEF] = known({hif_tb.dut.u_partition_0.coef_wr_addr, hif_tb.dut.u_partition_0.coef_wr_data});
-    value[SCAN] = known(hif_tb.dut.u_partition_0.scan_in);
+    // outside test mode the partition bench drives scan_in itself, with random values
+    value[SCAN] = hif_tb.dut.u_partition_0.test_mode === 1'b1 ? known(hif_tb.dut.u_partition_0.scan_in) : '0;
 
     flags = {hif_tb.dut.u_partition_0.mbist_fail, hif_tb.dut.u_partition_0.mbist_done,
              hif_tb.dut.u_partition_0.image_eof, hif_tb.dut.u_partition_0.image_sof,
