@@ -86,3 +86,6 @@ reason = "scan flops are swapped in and stitched after the floorplan, and scan_e
 
 [power]
 workload = "test=workload"
+# frames 2 and 3, without the configuration and the pipeline fill
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
