@@ -10,6 +10,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # memory. Rails that ran 2.2 um past their last strap dropped 3 to 4 mV
 # under the memory clock buffers there.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.92
+# That lattice leaves the west row ends 1.9 um past the first pair, and a
+# clock buffer at such an end had the level's worst drop (runs power-ir-1
+# and part-12), so one more pair stands on the west core edge.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.12 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -47,6 +47,16 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_enable_levels {6.0 BUFx4_ASAP7_75t_R 40.0 BUFx8_ASAP7_75t_R 200.0 BUFx12_ASAP7_75t_R}
 set scan_enable_port_fanout 8
 
+# spare-cell islands, about 1% of the cells (Floorplan, Spare cells)
+set spare_pitch 16.2
+set spare_reach 14.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_cells {
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  inv_0 INVx2_ASAP7_75t_R inv_1 INVx2_ASAP7_75t_R buf_0 BUFx2_ASAP7_75t_R buf_1 BUFx2_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
+}
+
 # clock tree
 set tree_blocks {}
 set memory_clock_pins {clk wclk rclk}

@@ -24,6 +24,20 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Spare flops leave the tree as well, so that an island away from the rest
+# of its branch does not stretch that branch, and later join its nearest leaf.
+set spare_clocks {}
+foreach inst [[block] getInsts] {
+  if {[string match spare_*_flop [$inst getName]]} {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend spare_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
 # A clock gate that drives memories itself takes a stronger size, since
 # their buffers are hung on its output after the tree. The root gate keeps
 # its place at the clock pin.
@@ -91,6 +105,27 @@ proc median {values} {
   set values [lsort -real $values]
   return [lindex $values [expr {[llength $values] / 2}]]
 }
+
+# spare flops on the nearest leaf buffer of their branch that clocks registers
+foreach pair $spare_clocks {
+  lassign $pair iterm net
+  lassign [inst_center [$iterm getInst]] x y
+  set leaf $net
+  set best_distance Inf
+  foreach buffer [tree_buffers $net] {
+    if {![drives_registers $buffer]} {
+      continue
+    }
+    lassign [inst_center $buffer] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $best_distance} {
+      set leaf [[$buffer findITerm Y] getNet]
+      set best_distance $distance
+    }
+  }
+  $iterm connect $leaf
+}
+puts "clock: [llength $spare_clocks] spare flops hung on their branches' leaves"
 
 # Each memory gets a buffer of its own beside its clock pin, first fed from
 # the input of the leaf buffer nearest the pin

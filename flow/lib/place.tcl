@@ -10,6 +10,7 @@ source $flow_dir/$level/place.tcl
 # global placement
 global_placement -timing_driven -density $place_density
 source $flow_dir/lib/stitch.tcl
+source $flow_dir/lib/spares.tcl
 write_stage global_place
 
 # electrical repair, legalization, then the level's timing repair
