@@ -548,6 +548,23 @@ Equivalence is proved only in the functional mode, and the chains were
 simulated only in shift, with ``scan_en`` and ``test_mode`` at 1 for 4,000
 cycles.
 
+Spare cells
+-----------
+
+Each level holds 104 islands of spare cells for fixes in metal alone, 1,144
+cells a level (the Floorplan chapter, Spare cells, gives the mix and the
+placement rule). An island holds NAND2, NOR2, two inverters, two buffers,
+AO22, AOI21, OAI21 and a scan flop (``SDFHx1``), all RVT, with every input on
+the island's own ``TIELOx1``. They are named ``spare_N_KIND``, the tie nets
+``spare_N_low``, and they stand in the netlists, DEF, GDS and SPEF of the
+hand-off like any other cell. Every point of the partition's rows lies within
+13.0 um of an island, and of the top's within 29.7 um. A spare flop is clocked
+from the nearest leaf buffer of the gated branch of its nearest register, so
+it can take over a register of that branch without a new clock wire. It
+holds no data, since D, SE and SI are tied low, and it is in no scan chain. A
+fix that uses a spare must cut its input from the tie net and route the new
+connections on the layers of that level.
+
 MBIST
 -----
 
@@ -604,8 +621,9 @@ file                               content
 ``<level>.gds``                    the final layout. The top's includes the partitions. The memories
                                    have no layout and stay empty cells.
 ``<level>.lef``                    the abstract: outline, pins and obstructions
-``<level>_<corner>.lib``           the timing model seen from the ports, for corner ``slow``,
-                                   ``typical`` and ``fast``. The top's has the partitions inside it.
+``hif_partition_<corner>.lib``     the partition's timing model seen from its ports, for corner
+                                   ``slow``, ``typical`` and ``fast``. The top has no Liberty view
+                                   (see `Top's timing model`_).
 ``<level>.v``                      the final netlist without fill and tap cells. The top's
                                    instantiates ``hif_partition`` four times.
 ``<level>.spef``                   the parasitics of the level's own wires, extracted from the final
@@ -722,24 +740,32 @@ than 300 ps of slack at the slow corner.
 Top's timing model
 ~~~~~~~~~~~~~~~~~~
 
-The top's Liberty views describe the block from its ports, for chip
-floorplanning and early budgets. Read as one cell with the functional
-constraints in place of the netlist, they give each data port's slack within
-the ranges below (run handoff-1, view less netlist, ps). The model leaves out
-the on-chip variation of the top's clock insertion (660 ps at the slow
-corner), so it is optimistic in setup at the inputs and in hold at every
-port by about the 5% derate of that insertion. It also leaves out the
-multicycle paths of the scan ports, and the paths from the reset ports that
-are bounded without clock latency. Chip timing must use the netlist, SPEF
-and SDC of the top, which give the signed-off slack.
+The top is handed off without a Liberty view. A model written from its
+ports and read as one cell in place of the netlist was up to 53 ps
+optimistic in setup and 108 ps in hold at the slow corner (run handoff-1).
+That model left out the on-chip variation derate of the top's 660 ps
+clock insertion, the multicycle paths of the scan ports and the bounds on
+the reset ports. Chip-level timing reads the top's netlist, SPEF and SDC,
+with the partitions' Liberty views or their netlists and SPEF. With the
+views, these give the signed-off slack (see `Checking the views`_).
 
-========== ================= =================
-corner     setup             hold
-========== ================= =================
-slow       -14.5 to 53.0     0.0 to 107.5
-typical    -10.9 to 39.3     0.0 to 67.6
-fast       -7.9 to 31.0      0.0 to 44.5
-========== ================= =================
+Repeating a run
+~~~~~~~~~~~~~~~
+
+A run repeated from the same layouts must give the checksums of the run it
+repeats. For this reason the GDS is written with zero time stamps in its
+library and structure headers, the SPEF with an empty ``*DATE``, and the
+constraints with the memories' derates in the order of their cells. The
+views of release 1.0 were written before these changes. Compared with a
+repeat of that release by ``make handoff-compare``, both GDS and both SPEF
+files differ in their time stamps only, and the partition's six constraint
+files in the order of the derates only.
+
+``make handoff-compare HANDOFF_REFERENCE=<manifest>`` compares
+``build/handoff/manifest.tsv`` with the reference manifest file by file. It
+prints each file as ``equal`` or ``differs`` with both checksums, lists the
+files that only one manifest holds, and fails when any file differs or is
+missing from either side.
 
 Not checked, or resting on estimates
 ------------------------------------
@@ -776,8 +802,6 @@ flat port path                       In ``func`` at the slow corner the path fro
                                      2.7 ps short against the whole chip's mean arrival. It carries a
                                      constant in that mode, and the top's sign-off passes it against
                                      the top's own mean.
-top's model                          Not held to a margin. It is up to 53.0 ps optimistic in setup and
-                                     107.5 ps in hold at the slow corner (see `Top's timing model`_).
 timing model                         The views are held to flat timing on the optimistic side only.
                                      On eight lane-tag paths they are up to 52.7 ps more pessimistic
                                      (see `Partition timing model`_).

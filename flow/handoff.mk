@@ -20,7 +20,10 @@ STD_LIBS_fast = $(STD_LIBS_FAST)
 handoff_libs = $(STD_LIBS_$(2)) $(foreach m,$(MACROS_$(1)),$(LIB_DIR)/$(m).lib) \
   $(if $(filter hif_top,$(1)),$(HANDOFF_DIR)/hif_partition/hif_partition_$(2).lib)
 handoff_partition_libs = $(if $(filter hif_top,$(1)),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/hif_partition/hif_partition_$(corner).lib))
-handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef $(foreach corner,$(CORNERS),_$(corner).lib) \
+# The top has no Liberty view, because a model written from its ports
+# leaves out the derate of its own clock insertion and its port exceptions.
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
+  $(if $(filter hif_partition,$(1)),$(foreach corner,$(CORNERS),_$(corner).lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),_$(mode)_$(corner).sdc)))
 HANDOFF_VIEWS = $(foreach level,$(LEVELS),$(call handoff_views,$(level)))
 
@@ -43,12 +46,15 @@ $(HANDOFF_DIR)/hif_partition/hif_partition_%.lib: $(BUILD)/hif_partition/hif_par
 $(foreach level,$(LEVELS),$(eval $(HANDOFF_DIR)/$(level)/$(level).gds: $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval $(HANDOFF_DIR)/$(level)/$(level).v: $(BUILD)/$(level)/final.v))
 
-# parasitics, extracted as the sign-off extracts them
+# Parasitics are extracted as the sign-off extracts them. The header's date
+# is emptied because the extraction writes the time of day into it, and the
+# same DEF must give the same file.
 $(HANDOFF_DIR)/%.spef: flow/handoff/extract.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: parasitics of $(notdir $*)"
 	@$(call level_env,$(notdir $*)) DEF_FILE=$(BUILD)/$(notdir $*)/final.def SPEF_FILE=$@ \
 	  $(CHECK_RUN) flow/handoff/extract.tcl > $(@:.spef=.spef.log) 2>&1 || (tail -5 $(@:.spef=.spef.log); rm -f $@; exit 1)
+	@sed -i '1,10s/^\*DATE ".*"$$/*DATE ""/' $@
 $(foreach level,$(LEVELS),$(eval $(HANDOFF_DIR)/$(level)/$(level).spef: $(BUILD)/$(level)/final.def))
 
 # the top's abstract for the chip floorplan
@@ -57,14 +63,6 @@ $(HANDOFF_DIR)/hif_top/hif_top.lef: $(BUILD)/hif_top/final.def flow/handoff/abst
 	@echo "handoff: abstract of hif_top"
 	@$(call level_env,hif_top) LEF_OUT=$@ $(PNR) -log $(@D)/abstract.log flow/handoff/abstract.tcl > /dev/null \
 	  || (tail -5 $(@D)/abstract.log; exit 1)
-
-# the top's timing model, a corner a session
-$(HANDOFF_DIR)/hif_top/hif_top_%.lib: $(HANDOFF_DIR)/hif_top/hif_top.v $(HANDOFF_DIR)/hif_top/hif_top.spef \
-    $(HANDOFF_DIR)/hif_partition/hif_partition_%.lib flow/handoff/model.tcl constraints/hif_top_func.sdc
-	@echo "handoff: timing model of hif_top, $*"
-	@LEVEL=hif_top CORNER=$* LIBS="$(call handoff_libs,hif_top,$*)" NETLIST=$(word 1,$^) SPEF=$(word 2,$^) \
-	  SDC=constraints/hif_top_func.sdc MODEL_OUT=$@ $(TIMER) flow/handoff/model.tcl > $(@:.lib=.log) 2>&1 \
-	  || (tail -5 $(@:.lib=.log); rm -f $@; exit 1)
 
 # Each mode and corner is timed with the project's constraints, which are
 # then written out with the port delays in numbers.
@@ -93,19 +91,6 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CORNERS),\
   $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
-# the top's timing model in place of its netlist, against the netlist's port slack
-HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/check/model
-# clocks, and ports whose exceptions the model cannot carry
-HANDOFF_MODEL_SKIP = clk_core hclk rst_core_n hresetn 'scan_*'
-$(HANDOFF_MODEL_DIR)/func_%.txt: $(HANDOFF_DIR)/hif_top/hif_top_%.lib $(HANDOFF_DIR)/hif_top/hif_top_func_%.sdc \
-    $(HANDOFF_DIR)/hif_top/hif_top.v flow/handoff/model_wrapper.py flow/handoff/timing.tcl
-	@mkdir -p $(@D)
-	@echo "handoff-check: timing model of hif_top, $*"
-	@python3 flow/handoff/model_wrapper.py $(HANDOFF_DIR)/hif_top/hif_top.v $(HANDOFF_DIR)/hif_top/hif_top_func_$*.sdc \
-	  --level hif_top --wrapper $(@D)/hif_top_model.v --wrapper-sdc $(@D)/func_$*.sdc > $(@D)/func_$*.log
-	@LEVEL=hif_top_model LIBS="$(STD_LIBS_$*) $<" NETLIST=$(@D)/hif_top_model.v SPEF= SDC=$(@D)/func_$*.sdc \
-	  TIMING_OUT=$@ $(TIMER) flow/handoff/timing.tcl >> $(@D)/func_$*.log 2>&1 || (tail -5 $(@D)/func_$*.log; exit 1)
-
 # manifest
 handoff_mode = $(strip $(foreach mode,$(HANDOFF_MODES),$(if $(findstring _$(mode)_,$(notdir $(1))),$(mode))))
 handoff_source = $(strip $(if $(filter %.spef,$(1)),$(BUILD)/$(2)/final.def,\
@@ -113,8 +98,7 @@ handoff_source = $(strip $(if $(filter %.spef,$(1)),$(BUILD)/$(2)/final.def,\
   $(if $(filter hif_partition/hif_partition.lef,$(1:$(HANDOFF_DIR)/%=%)),$(BUILD)/hif_partition/abstract.lef,\
   $(if $(filter hif_partition/%.lib,$(1:$(HANDOFF_DIR)/%=%)),$(BUILD)/hif_partition/$(notdir $(1)),\
   $(if $(filter %.lef,$(1)),$(BUILD)/$(2)/final.odb,\
-  $(if $(filter %.lib,$(1)),$(2)/$(2).v+$(2)/$(2).spef,\
-  $(BUILD)/$(2)/final$(suffix $(1)))))))))
+  $(BUILD)/$(2)/final$(suffix $(1))))))))
 
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_VIEWS) flow/handoff/manifest.py
 	@python3 flow/handoff/manifest.py --root $(HANDOFF_DIR) --run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --output $@ \
@@ -136,10 +120,20 @@ $(HANDOFF_FLAT_DIR)/func_%.txt: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level
 	@$(call handoff_flat_env,$*) timeout $(FLAT_TIMEOUT) $(PNR) scripts/checks/flat_timing.tcl > $(@D)/func_$*.log 2>&1 \
 	  || (tail -3 $(@D)/func_$*.log; exit 1)
 
-handoff-check: $(HANDOFF_CHECKS) $(HANDOFF_FLAT_DIR)/func_slow.txt $(HANDOFF_FLAT_DIR)/func_fast.txt \
-    $(foreach corner,$(CORNERS),$(HANDOFF_MODEL_DIR)/func_$(corner).txt) flow/handoff/compare.py
+handoff-check: $(HANDOFF_CHECKS) $(HANDOFF_FLAT_DIR)/func_slow.txt $(HANDOFF_FLAT_DIR)/func_fast.txt flow/handoff/compare.py
 	@python3 flow/handoff/compare.py --handoff $(HANDOFF_DIR) --reports $(REPORTS) --flat $(HANDOFF_FLAT_DIR) \
 	  --levels $(LEVELS) --modes $(HANDOFF_MODES) --slack-ps $(HANDOFF_SLACK_PS) --port-ps $(HANDOFF_PORT_PS) \
-	  --boundary-ps $(HANDOFF_BOUNDARY_PS) --model $(HANDOFF_MODEL_DIR) \
-	  --model-skip $(HANDOFF_MODEL_SKIP) > $(HANDOFF_DIR)/check/summary.txt; \
+	  --boundary-ps $(HANDOFF_BOUNDARY_PS) > $(HANDOFF_DIR)/check/summary.txt; \
 	  status=$$?; cat $(HANDOFF_DIR)/check/summary.txt; exit $$status
+
+# A repeated run is held to the manifest of the run it repeats, file by file,
+# e.g. make handoff-compare HANDOFF_REFERENCE=release/manifest.tsv
+ifneq ($(filter handoff-compare,$(MAKECMDGOALS)),)
+ifeq ($(HANDOFF_REFERENCE),)
+$(error handoff-compare: HANDOFF_REFERENCE must name the reference manifest)
+endif
+endif
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_DIR)/manifest.tsv flow/handoff/manifest_compare.py
+	@python3 flow/handoff/manifest_compare.py $< $(HANDOFF_REFERENCE)

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 """Compare the fresh sessions on the hand-off views with the sign-off and with flat timing."""
 import argparse
-import fnmatch
 import json
 import math
 import os
@@ -56,8 +55,6 @@ def main():
     parser.add_argument("--slack-ps", type=float, required=True)
     parser.add_argument("--port-ps", type=float, required=True)
     parser.add_argument("--boundary-ps", type=float, required=True)
-    parser.add_argument("--model", help="folder of the sessions that time the top's model in place of its netlist")
-    parser.add_argument("--model-skip", nargs="*", default=[], help="ports left out of the model comparison")
     args = parser.parse_args()
 
     lines = ["level          mode  corner   check  sign-off_ps  hand-off_ps  difference_ps  ports  worst_port_difference_ps"]
@@ -145,32 +142,6 @@ def main():
                 for difference, path in optimistic[::-1][:5]:
                     problems.append(f"boundary {corner} {direction} {check}: {' '.join(path)} "
                                     f"{seen[path]:.1f} ps through the view, {listed[path]:.1f} ps flat")
-
-    # The top's model is reported against its netlist and not judged: it
-    # leaves out the exceptions on inner pins and the derates of the clock
-    # insertion inside the top.
-    if args.model:
-        lines.append("")
-        lines.append(f"top's timing model against its netlist, func, all ports but {' '.join(args.model_skip)} (not judged)")
-        lines.append("corner   ports  setup_difference_ps    hold_difference_ps")
-        for corner in CORNERS:
-            netlist = read_figures(os.path.join(args.handoff, "hif_top", "timing", f"func_{corner}.txt"))
-            model = read_figures(os.path.join(args.model, f"func_{corner}.txt"))
-            if netlist is None or model is None:
-                continue
-            ranges = [[], []]
-            for port, sides in netlist["port"].items():
-                if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.model_skip) or port not in model["port"]:
-                    continue
-                for index in (0, 1):
-                    first, second = number(sides[index]), number(model["port"][port][index])
-                    if first is not None and second is not None:
-                        ranges[index].append(second - first)
-            if not ranges[0] or not ranges[1]:
-                problems.append(f"model {corner}: no port timed in both sessions")
-                continue
-            lines.append(f"{corner:8} {len(ranges[0]):6}  {min(ranges[0]):7.1f} to {max(ranges[0]):6.1f}"
-                         f"      {min(ranges[1]):7.1f} to {max(ranges[1]):6.1f}")
 
     print("\n".join(lines))
     for problem in problems:

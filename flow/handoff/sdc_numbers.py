@@ -7,6 +7,7 @@ import sys
 PORTS = re.compile(r"^(?P<head>.*?) \[get_ports \{(?P<ports>[^}]*)\}\]$")
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{(?P<pin>[^}]+)\}\]")
 DELAY = re.compile(r"^(?P<command>set_input_delay|set_output_delay) (?P<value>-?[0-9.]+) (?P<rest>.*)$")
+LIB_CELL_DERATE = re.compile(r"^set_timing_derate .*\[get_lib_cells \{(?P<cell>[^}]+)\}\]$")
 
 
 def fail(message):
@@ -49,6 +50,24 @@ def in_numbers(line, arrivals, used):
     arrival = late if maximum else early
     value += arrival if delay.group("command") == "set_input_delay" else -arrival
     return f"{delay.group('command')} {value:.4f} {REFERENCE.sub('', rest)}"
+
+
+# The timer writes the derates of single library cells in an order that
+# changes from session to session. Each run of them is put in cell order,
+# which leaves their meaning as it was.
+def in_cell_order(keys):
+    ordered = []
+    run = []
+    for key in keys + [None]:
+        match = LIB_CELL_DERATE.match(key) if key else None
+        if match:
+            run.append((match.group("cell"), key))
+            continue
+        ordered.extend(key for _, key in sorted(run))
+        run = []
+        if key:
+            ordered.append(key)
+    return ordered
 
 
 def port_list(ports):
@@ -102,7 +121,7 @@ def main():
             early, late = arrivals[pin]
             output.write(f"# port delays count from the clock at {pin}, {early:.1f} ps early and {late:.1f} ps late\n")
         output.write("# times in ps, capacitances in fF\n\n")
-        for key in order:
+        for key in in_cell_order(order):
             ports = groups[key]
             output.write(f"{wrapped(key)} [get_ports {{{port_list(ports)}}}]\n" if ports else f"{wrapped(key)}\n")
 

@@ -6,9 +6,7 @@ foreach lib $::env(LIBS) {
 }
 read_verilog $::env(NETLIST)
 link_design $level
-if {$::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-}
+read_spef $::env(SPEF)
 
 # The project's constraints measure the mean clock arrival, so the tree
 # counts as built and the wires are annotated before they are read.

@@ -75,7 +75,14 @@ def main():
     for index in list(layout.top_cells()):
         if index.cell_index() != top.cell_index():
             index.prune_cell()
-    layout.write(args.out)
+
+    # Time stamps are written as zeros. The writer would otherwise put the
+    # time of writing in the library and every structure, and the manifest's
+    # checksums must repeat from the same DEF.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out}, {layout.cells()} cells")
 
 
