@@ -47,6 +47,8 @@ set scan_enable_port_fanout 8
 # spare-cell islands, about 1% of the cells (Floorplan, Spare cells)
 set spare_pitch 36.0
 set spare_reach 32.0
+# an island takes a flop only with a register this near (um, Manhattan)
+set spare_clock_reach 25.0
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_cells {
   nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R

@@ -106,7 +106,26 @@ proc median {values} {
   return [lindex $values [expr {[llength $values] / 2}]]
 }
 
-# spare flops on the nearest leaf buffer of their branch that clocks registers
+# Spare flops go on the nearest leaf buffer of their own branch that clocks
+# registers. Where that leaf lies farther than the reach, as for islands in
+# the top's south end, they take the nearest leaf of any branch that clocks
+# registers, gated or not, since a long leaf wire broke the clock slew limit
+# there.
+
+proc clocks_registers {buffer} {
+  set net [[$buffer findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [scan_flop [$load getInst]] && [[$load getMTerm] getName] eq "CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set register_leaves {}
 foreach pair $spare_clocks {
   lassign $pair iterm net
   lassign [inst_center [$iterm getInst]] x y
@@ -123,9 +142,27 @@ foreach pair $spare_clocks {
       set best_distance $distance
     }
   }
+  if {$best_distance > $spare_clock_reach} {
+    if {[llength $register_leaves] == 0} {
+      foreach inst [[block] getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && [clocks_registers $inst]} {
+          lappend register_leaves [concat [inst_center $inst] [list [[$inst findITerm Y] getNet]]]
+        }
+      }
+    }
+    foreach candidate $register_leaves {
+      lassign $candidate buffer_x buffer_y candidate_net
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance < $best_distance} {
+        set leaf $candidate_net
+        set best_distance $distance
+      }
+    }
+    puts [format "clock: %s on %s, %.1f um away" [[$iterm getInst] getName] [$leaf getName] $best_distance]
+  }
   $iterm connect $leaf
 }
-puts "clock: [llength $spare_clocks] spare flops hung on their branches' leaves"
+puts "clock: [llength $spare_clocks] spare flops hung on leaf buffers"
 
 # Each memory gets a buffer of its own beside its clock pin, first fed from
 # the input of the leaf buffer nearest the pin

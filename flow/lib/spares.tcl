@@ -34,7 +34,8 @@ proc in_keepout {x y} {
   return 0
 }
 
-# gated clock nets of the registers, by location
+# registers by location, and the gated clock nets among them
+set registers {}
 set gated_sinks {}
 foreach inst [[block] getInsts] {
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -44,6 +45,7 @@ foreach inst [[block] getInsts] {
   if {$clock_net eq "NULL"} {
     continue
   }
+  lappend registers [inst_center $inst]
   set driver [net_driver $clock_net]
   if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
     lappend gated_sinks [concat [inst_center $inst] [list $clock_net]]
@@ -51,6 +53,16 @@ foreach inst [[block] getInsts] {
 }
 if {[llength $gated_sinks] == 0} {
   error "spares: no register behind a clock gate"
+}
+
+proc register_within {x y reach} {
+  foreach register $::registers {
+    lassign $register register_x register_y
+    if {abs($register_x - $x) + abs($register_y - $y) <= $reach} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc nearest_gated_clock {x y} {
@@ -102,8 +114,11 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# islands, cells side by side in one row
+# Islands, cells side by side in one row. An island with no register
+# within the clock reach gets no flop, since its clock would need a leaf
+# wire long enough to break the clock slew limit.
 set island 0
+set unclocked 0
 set spare_count 0
 foreach site $sites {
   lassign $site x y
@@ -113,8 +128,14 @@ foreach site $sites {
   set low [odb::dbNet_create [block] ${prefix}_low]
   [$tie findITerm L] connect $low
   set members [list $tie]
+  set clocked [register_within $x $y $spare_clock_reach]
   foreach {kind cell} $spare_cells {
-    set inst [odb::dbInst_create [block] [$db findMaster $cell] ${prefix}_$kind]
+    set master [$db findMaster $cell]
+    if {[$master isSequential] && !$clocked} {
+      incr unclocked
+      continue
+    }
+    set inst [odb::dbInst_create [block] $master ${prefix}_$kind]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -157,8 +178,8 @@ for {set y $core_y0} {$y <= $core_y1} {set y [expr {$y + 2.0}]} {
     set farthest [expr {max($farthest, $nearest)}]
   }
 }
-puts [format "spares: %d islands, %d cells, every row point within %.1f um of an island" \
-  $island $spare_count $farthest]
+puts [format "spares: %d islands, %d cells, every row point within %.1f um of an island, %d islands without a flop" \
+  $island $spare_count $farthest $unclocked]
 if {$island == 0 || $farthest > $spare_reach} {
   error [format "spares: a row point lies %.1f um from the nearest island, over %.1f um" $farthest $spare_reach]
 }
