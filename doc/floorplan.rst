@@ -143,6 +143,7 @@ layer            shapes                                                     pitc
 M1, M2           rails on the rows, 0.018 um
 M5, core         straps 0.12 um, 0.072 um apart, offset 1.92 um, stopping   2.7 um
                  within the keep-out of every memory
+M5, west edge    one more pair of the same straps, offset 0.12 um
 M5, sum banks    straps 0.12 um, 0.072 um apart, over the memory only,      2.7 um
                  more than 1 um from its pin edge
 M5, delay        straps 0.312 um, 0.096 um apart, over the memory only,     1.08 um
@@ -155,11 +156,36 @@ Vias join M1 to M2, M2 to M5 and M5 to M6. The memories' supply bars on M4
 are joined to the M5 straps that cross them, which meet M6 above. The delay
 memories and the coefficient table draw 3.6 to 7 mW each, five to ten times
 a sum bank, so their straps are wider and closer. The core straps are placed
-so that a pair lies within 0.8 um of every row end beside a memory. With this
-grid the static drop at the workload's power is 0.32% on VDD and 0.31% on
-VSS against the partition's share of 0.4% (run part-8, with the memories'
-power from the specification's estimates). The partition routes signals on
-M2 to M6.
+so that a pair lies within 0.8 um of every row end beside a memory. That
+lattice puts its first pair 1.92 um inside the west core edge, and the rows
+ran out to the edge past it. In run power-ir-1 the partition's worst drop,
+3.22 mV (0.46%) on VDD and 2.91 mV on VSS at the steady-state power, sat on
+such a row end at y = 135.27 um, under the clock leaf buffer
+``clkbuf_leaf_11_g_lane_1__u_lane_u_b2__0770_`` 1.4 um west of the first
+M2-to-M5 via stack and 1 um below an M6 strap. The sign-off of run part-12
+found its worst node at the same place. A pair of straps on the west core
+edge now feeds those row ends from both sides. The east row ends lie
+0.9 um from their last pair and were not among the worst.
+
+=============================================== ================ ================
+static drop (VDD, VSS)                          run part-12       run part-13
+                                                and power-ir-1    (edge pair)
+=============================================== ================ ================
+own analysis, steady-state frames               0.459%, 0.416%    0.277%, 0.278%
+sign-off, its own window and memory estimates   0.375%, 0.34%     0.34%, 0.33%
+=============================================== ================ ================
+
+The sign-off of run part-12 averaged the whole workload run (123.4 mW), and
+that of run part-13 the steady-state frames (138 mW), so its drop fell while
+its power rose. The picture shows the worst VDD drop in each square micron,
+red at 2.8 mV (0.4%), run power-ir-1 on the left and part-13 on the right
+(``scripts/reports/drop_map.py``, see run part-13).
+
+.. image:: images/hif_partition_drop_map.png
+   :width: 360
+   :alt: worst VDD drop per square micron of the partition, before and after the west edge straps
+
+The partition routes signals on M2 to M6.
 
 Top
 ---
@@ -311,6 +337,88 @@ Equivalence of the final netlist with the RTL is proved with ``scan_en`` and
 ``test_mode`` held at 0 and the scan outputs taken off both sides (``make
 equiv-LEVEL``; ``tools/`` names the checker).
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a functional fix after
+tape-out can be made by changing metal alone. ``flow/lib/spares.tcl`` adds
+them after the first global placement and the chain stitching, and the
+detailed placement that follows legalizes them with the rest. Each island
+holds one cell of each kind below in one row, every input on one tie cell of
+its own:
+
+========= ========================= ===========================================
+name      cell                      use in a fix
+========= ========================= ===========================================
+``tie``   TIELOx1                   ties the inputs of the island low
+``nand2`` NAND2x1
+``nor2``  NOR2x1
+``inv_0``, INVx2                    also drives a select for the AO22
+``inv_1``
+``buf_0``, BUFx2                    repeater or hold delay
+``buf_1``
+``ao22``  AO22x1                    two-input mux with an inverter (the kit has
+                                    no mux cell)
+``aoi21`` AOI21x1
+``oai21`` OAI21x1
+``flop``  SDFHx1                    a register, with scan input
+========= ========================= ===========================================
+
+Instances are named ``spare_N_KIND`` and the tie net ``spare_N_low``. The
+islands sit at the centres of a square grid over the core. Where a macro or
+partition (with its halo) covers a centre, the island moves to the free point
+of that square nearest to it, and a square without one gets no island. The
+script samples the rows every 2 um and stops the flow if any point lies
+farther from an island than the level's reach:
+
+========================= ============ ============
+figure                    partition    top
+========================= ============ ============
+grid pitch                16.2 um      36.0 um
+reach allowed             14.0 um      32.0 um
+islands                   104          104
+islands with a flop       104          71
+farthest row point        13.0 um      29.7 um
+spare cells (with ties)   1,144        1,111
+========================= ============ ============
+
+The gates and ties are dont_touch, so that repair neither removes nor sizes
+them. The spare flop is left free, because the tree builder stops on a
+dont_touch sink. An island gets a flop only where a register lies within
+25 um (Manhattan), since the flop's clock must come from a leaf buffer
+nearby. The flop's clock pin is put on the gated clock of the nearest
+register behind a clock gate, taken off again while the tree is built (an
+island can stand half a grid pitch from the rest of that branch), and then
+hung on the nearest leaf buffer of that branch that clocks registers. Where
+that leaf lies more than 25 um away, the flop takes the nearest leaf of any
+branch that clocks registers, gated or not. D, SE and SI are tied low, so
+the flop holds no data and only its clock pin draws power.
+
+Two layouts of the top led to these rules (run top-14). With the spare
+flops inside the tree, the flow's final timing missed setup by 14.9 ps on a
+transpose read path whose launching branch carried six of them, and met by
+5.4 ps with the flops hung after the tree. Islands in the channels beside
+the partitions and at the north and south ends were then up to 116 um from
+their branch's nearest leaf, and the sign-off's clock slew check failed at
+``spare_5_flop/CLK`` (63.4 ps against 60 ps at the typical corner). At the
+top 33 islands have no register within 25 um and carry no flop, and the
+farthest spare flop hangs 25.2 um from its leaf. Every island of the
+partition has a register within 4.6 um and its flop's own branch within
+19.4 um.
+
+The spares are not in the synthesized netlist. They are therefore outside
+the starting utilization, which is taken at the floorplan (the partition
+stays at 63% in its frozen outline), and outside ``synth_cells``. They are
+counted in every later figure: cell counts and area, final utilization,
+power, the SLVT share (all spares are RVT, so they add to the cells and not
+to the SLVT count) and the clock-gating share, where a spare flop counts as
+gated exactly when its leaf is behind a clock gate (every one in the
+partition). The spare cells take 126 um2 in the partition (0.9% of its cell
+area) and 114 um2 at the top. The sign-off's structure check does not report them,
+since their outputs are left open and no net of theirs is a constant output,
+so they need no allowance there. A trial allowance for ``spare_*`` failed
+that check as a name that matches no finding.
+
 Clock tree
 ----------
 
@@ -365,6 +473,93 @@ insertion delay, typical (ps)       225 to 345   141 (partition pins) to 563
 ``scripts/clock_report.tcl`` writes each clock's insertion delay, spread and
 skew at every corner (``build/LEVEL/cts_clock.rpt`` and
 ``final_clock.rpt``, or ``make script-LEVEL SCRIPT=scripts/clock_report.tcl``).
+
+Arrival spread in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures here are from the layouts of run part-12 (release 1.0), timed in
+OpenSTA on ``final.v`` with ``constraints/hif_partition_func.sdc``, the cell
+libraries of one corner from ``flow/flow.mk`` and either the flow's
+``final.spef`` or the sign-off's extraction
+(``build/signoff/hif_partition/parasitics/SS.spef``). Each register counts
+midway between its early and late arrival, as in the flat timing check. The
+flat session clocks every partition register 327.9 ps later (the top's delay
+to the clock pin), so its range of 635.7 to 740.7 ps is the partition's own
+307.8 to 412.8 ps.
+
+Clock arrival at the slow corner with ``final.spef`` (ps, flat = partition +
+327.9):
+
+=========================== ======= ================ ================ ==========================================
+registers                   count   partition        flat             clock path
+=========================== ======= ================ ================ ==========================================
+other flops and memories    19,151  307.8 to 333.5   635.7 to 661.4   tree leaves behind the root and unit gates
+reset and enable flops      9       339.4 to 350.5   667.3 to 678.4   ungated branch ahead of ``u_root_gate``
+sum-bank flops              12      357.7 to 358.4   685.6 to 686.3   ``u_detect.u_bank_gate``, one BUFx16f
+sum-bank memory clocks      4       411.1 to 412.8   739.0 to 740.7   ``u_detect.u_bank_gate``, a BUFx8 each
+all, mean                   19,176  316.7
+=========================== ======= ================ ================ ==========================================
+
+The tail is the sum banks' branch. ``u_detect.u_bank_gate`` stands at 68.1,
+154.4 um, about 160 um from the root gate, behind seven tree buffers of which
+the last three have fanout one. When the tree was built the gate drove only
+a BUFx16f for the twelve bank flops (``check_data``, ``check_pending`` and
+``bist_error`` of each bank), and ``cts.log`` gives a skew of 10.3 ps over
+the 19,167 sinks. The memory clock step then hangs the four banks' BUFx8
+buffers on the gate's output, 108 to 137 um away at the north edge. With
+23.6 fF of wire on that net the gate's output slew reaches 126 ps, the bank
+flops come 41 ps after the mean and the memories 94 to 96 ps after it. The
+step finds no earlier net for these buffers, because all candidates of the
+memory's own branch lie behind the gate (``cts.log``: registers 932 at
+median 370.0, pin 482.9, was 482.9).
+
+The spread was not chosen by repair. Neither ``flow/lib/cts.tcl`` nor the
+level's ``clock.tcl`` sets a clock latency or buffers chosen clock pins, and
+``cts_extra_args`` is empty. The 853 clock buffers, gates and memory clock
+buffers of ``final.def`` keep the masters and places of ``cts.def``, except
+one leaf buffer moved 0.27 um by legalization.
+
+Worst paths into ``u_detect.g_bank[0].u_bank.u_ram`` (``report_checks``,
+ps), setup from ``u_detect.g_lane[0].u_lane.scaled_7[8]`` to ``wd_in[108]``
+and hold from ``u_detect.g_lane[0].u_lane.gathered[83]`` to ``wd_in[84]``:
+
+=============================== ============ ============ ============ ============
+figure                          setup, slow  setup, slow  hold, fast   hold, fast
+                                sign-off RC  final.spef   sign-off RC  final.spef
+=============================== ============ ============ ============ ============
+launch clock                    347.7        349.6        184.7        185.0
+capture clock at ``clk``        385.3        385.2        272.1        269.5
+clock uncertainty               21.0         21.0         8.0          8.0
+reconvergence pessimism         16.1         16.1         9.0          9.0
+library setup or hold time      50.0         50.0         50.0         50.0
+hold buffers on the path        142.1        142.7        21.4         21.7
+slack                           12.7         2.5          11.1         16.5
+=============================== ============ ============ ============ ============
+
+Setup takes the late launch against the early capture, so the banks'
+lateness counts 37.6 ps in the setup check and 87.4 ps in the hold check. A
+path from ``g_lane[0].u_lane.stored[108]`` must then take 135.1 ps to
+``wd_in[108]`` at the fast corner (86.1 ps of lateness, 8.0 ps uncertainty
+less 9.0 ps pessimism, 50.0 ps hold), and through one adder stage it takes
+118.2 ps. This is why ``hold9770`` (repair after the tree) and
+``hold26783``, ``hold26951`` and ``hold26952`` (repair on global routes)
+stand on the adder's output. They leave that path 36.3 ps of hold and cost
+the path from ``scaled_7[8]`` 142.1 ps at the slow corner. The partition's
+worst hold, 5.7 ps, runs from ``gathered[83]`` into ``g_bank[2]``. The
+memories have a single Liberty view, characterized at the typical corner and
+read at every corner, so their setup and hold times are 50 ps at both
+corners. The 0.90 and 1.10 derate in the SDC is a cell delay derate, which
+scales the memories' output arcs and leaves these checks as the view gives
+them.
+
+The reading gives no reason to change the tree. The tree is balanced, the
+repair stages left it alone, and every path into and out of the banks meets
+timing at both corners (the worst from ``g_bank[0]`` to a register has
+52.8 ps of setup at the slow corner with ``final.spef``). The lateness comes
+from the memory clock step on the gated bank branch. A change there would
+pay only if the accumulate path needed more setup margin, since an on-time
+bank clock would give back most of the 142.1 ps of hold buffers, less the
+37.6 ps that the late capture now gives.
 
 Routing
 -------

@@ -552,15 +552,18 @@ Spare cells
 -----------
 
 Each level holds 104 islands of spare cells for fixes in metal alone, 1,144
-cells a level (the Floorplan chapter, Spare cells, gives the mix and the
-placement rule). An island holds NAND2, NOR2, two inverters, two buffers,
-AO22, AOI21, OAI21 and a scan flop (``SDFHx1``), all RVT, with every input on
-the island's own ``TIELOx1``. They are named ``spare_N_KIND``, the tie nets
+cells in the partition and 1,111 at the top (the Floorplan chapter, Spare
+cells, gives the mix and the placement rule). An island holds NAND2, NOR2,
+two inverters, two buffers, AO22, AOI21, OAI21 and, where a register lies
+within 25 um, a scan flop (``SDFHx1``), all RVT, with every input on the
+island's own ``TIELOx1``. All 104 islands of the partition and 71 of the
+top's have the flop. They are named ``spare_N_KIND``, the tie nets
 ``spare_N_low``, and they stand in the netlists, DEF, GDS and SPEF of the
 hand-off like any other cell. Every point of the partition's rows lies within
 13.0 um of an island, and of the top's within 29.7 um. A spare flop is clocked
-from the nearest leaf buffer of the gated branch of its nearest register, so
-it can take over a register of that branch without a new clock wire. It
+from a leaf buffer within 25 um, that of its nearest gated register's branch
+where one is that near, so it can take over a register nearby without a new
+clock wire. It
 holds no data, since D, SE and SI are tied low, and it is in no scan chain. A
 fix that uses a spare must cut its input from the tie net and route the new
 connections on the layers of that level.

@@ -154,7 +154,9 @@ RTL in a run whose image the main bench checks against the reference model,
 so the replays check that the partition still matches that run, not its
 results on their own. ``make cases`` must be run again after any change to
 the partition, to the top's partition ports or to these three main bench
-tests. The partition's power is taken from the ``workload`` replay,
+tests. The recorder keeps ``scan_in`` only while ``test_mode`` is 1, so the
+random values of the main bench do not enter the traces. The partition's
+power is taken from the ``workload`` replay,
 between its second and its last pass 1 start. The replay prints the first
 as ``FIGURE steady_from_ns`` when it is driven, and the second as
 ``FIGURE steady_to_ns`` at the end of the trace, with the time at which it
