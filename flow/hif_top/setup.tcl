@@ -75,6 +75,11 @@ set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_max_slew 50
 set cts_max_skew 30
+# port registers moved to another leaf of their branch on the routed
+# layout when further than this from their mean arrival (ps), and the reach
+# of that leaf (um)
+set port_skew_target 20.0
+set port_skew_reach 40.0
 set cts_extra_args {}
 set cts_setup_margin 10
 set cts_hold_margin 5
