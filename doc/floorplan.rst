@@ -470,6 +470,22 @@ hold margin, shift (ps)             10           0
 insertion delay, typical (ps)       225 to 345   141 (partition pins) to 563
 =================================== ============ ============
 
+The sign-off holds every register on a port path within 5% of the period
+(35.45 ps) of the mean arrival of its clock's port registers. The ends of
+the top's own scan chains are such registers, and the stitching places them
+with no regard to the tree. In run top-14 the first flop of chain 4,
+``u_tm.read_q[86]``, was clocked 36.35 ps after the mean on the routed
+layout, while the estimate after the tree had it only 9 ps late. The top's
+first functional ECO round (``flow/hif_top/eco.tcl``) therefore takes the
+registers whose data a port reaches, or that drive a port, through buffers
+and inverters alone, finds each one further than 20 ps
+(``port_skew_target``) from its clock's mean on extracted wires, and moves
+its clock pin to the leaf of its own branch within 40 um
+(``port_skew_reach``) whose arrival brings it closest to the mean. The two
+clock nets are then rerouted. It moved two flops, ``u_tm.read_q[86]`` from
++39.8 to about +23 ps. A register stays on its own branch, so its clock
+gate and function are unchanged.
+
 ``scripts/clock_report.tcl`` writes each clock's insertion delay, spread and
 skew at every corner (``build/LEVEL/cts_clock.rpt`` and
 ``final_clock.rpt``, or ``make script-LEVEL SCRIPT=scripts/clock_report.tcl``).
