@@ -104,7 +104,7 @@ wire length (um)                   1,724,800          1,676,630
 
 The top's drop stays within its 2.0%, by 0.04% on VSS. Its worst nodes are
 the east partitions' supply, whose power rose from 123.37 to 138.39 mW each
-with the window, and a scratch run of the earlier third layout gave the same
+with the window, and a scratch run on the second layout gave the same
 1.80% and 1.96%. The routed ECO and the spare flops left the setup margin at
 +8.5 ps, against +19.1 ps in release 1.0.
 
