@@ -304,9 +304,9 @@ without a load) and 3 in the top.
 Results
 -------
 
-The figures below were taken on the final layouts that runs part-12 and
-top-13 signed off (the partition's is that of run part-10). Figures marked RTL come from the RTL, the others from the final
-netlists or layouts.
+The figures below were taken by run release-2 on the final layouts of runs
+part-13 and top-14. Figures marked RTL come from the RTL, the others from the
+final netlists or layouts.
 
 ========================= ======== =============================================================
 check                     result   figures
@@ -315,36 +315,38 @@ check                     result   figures
                                    in the 800 cycles after the reset
 ``check-sram-enables``    pass     RTL and final netlists: every macro at its accesses, exactly,
                                    and no enabled cycle in the 8,189 cycles of idle
-``check-power``           pass     idle 1.6% and halfrate 50.3% of the workload's standard-cell
-                                   power, 99.3% of each partition's pins and 96.6% of the top's
-                                   annotated (run power-ir-1)
-``check-vt``              pass     SLVT 10.46% of the design's cells, 99.56% of flops gated
+``check-power``           pass     idle 2.0% and halfrate 50.6% of the workload's standard-cell
+                                   power, 99.0% of each partition's pins and 96.3% of the top's
+                                   annotated
+``check-vt``              pass     SLVT 7.79% of the design's cells, 99.55% of flops gated
 ``check-scan``            pass     72 chains shift at the top, lengths as below
 ``check-flat``            pass     every path between registers meets in both modes at both
-                                   corners, partitions within 11 ps of the top's mean clock
-                                   arrival
+                                   corners, partitions 5.4 to 7.8 ps ahead of the top's mean
+                                   clock arrival (slow)
 ========================= ======== =============================================================
 
 Standard-cell power at the typical corner, with the extracted parasitics
-(mW, run power-ir-1). The macro figures are estimates from the accesses and
+(mW, run release-2). The macro figures are estimates from the accesses and
 the SRAM power at one access a cycle.
 
 ============ ========= ============ ========= =========== ============ ========
 run          cycles    partitions   top       cells       macros       ratio
 ============ ========= ============ ========= =========== ============ ========
-workload     52,536    291.4        47.9      339.3       44.6         100%
-halfrate     108,000   145.1        25.7      170.7       21.7         50.3%
-idle         7,999     1.3          4.2       5.5         0.0          1.6%
+workload     52,536    291.5        49.2      340.7       44.6         100%
+halfrate     108,000   145.4        26.9      172.3       21.7         50.6%
+idle         7,999     1.4          5.4       6.8         0.0          2.0%
 ============ ========= ============ ========= =========== ============ ========
 
-Each partition drew 72.7 to 73.0 mW in the workload, of which 40.5 mW was
-sequential, and 0.32 mW in idle, where its root gate is closed. The top's
-idle power (4.2 mW) is mostly its clock (3.0 mW), the ungated trunk and the
-AHB domain. Before run power-ir-1 the power sessions had not found the
-parasitics and estimated the wires from placement, which gave 329.5, 165.4
-and 4.5 mW.
+Each partition drew 72.8 to 73.0 mW in the workload, of which 40.5 to
+40.6 mW was sequential, and 0.36 mW in idle, where its root gate is closed.
+The top's idle power (5.4 mW) is mostly its clock (3.1 mW), the ungated
+trunk and the AHB domain. The top's combinational power in idle rose from
+0.01 mW (run power-ir-1) to 1.1 mW. The main bench now drives ``scan_in``
+with random values in every cycle outside test mode (Verification), and
+its buffer trees to the chain heads and the partitions' pins are the likely
+cause. That was not traced further.
 
-Power and static IR of the three workloads (run power-ir-1, mW, typical
+Power and static IR of the three workloads (run release-2, mW, typical
 corner, 0.70 V). Figures marked (est.) rest on the SRAM power estimates,
 and so does every drop. The partition rows are the busiest copy.
 
@@ -353,10 +355,10 @@ Sustained workload, 52,536 cycles:
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 level               clock   sequential combinational leakage cells   SRAMs (est.) VDD drop        VSS drop
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
-top, own cells      8.53    13.83      25.17         0.35    47.88   11.23        0.991%          1.076%
-one partition       13.07   40.50      19.29         0.09    72.95   8.33         0.459%          0.416%
-four partitions     52.17   161.77     77.13         0.37    291.44  33.33
-whole block         60.70   175.60     102.30        0.72    339.32  44.56        1.450% (sum)    1.492% (sum)
+top, own cells      8.87    13.82      26.22         0.30    49.21   11.23        1.188%          1.087%
+one partition       13.04   40.56      19.28         0.07    72.95   8.33         0.277%          0.278%
+four partitions     52.04   162.13     77.09         0.29    291.55  33.33
+whole block         60.91   175.95     103.31        0.59    340.76  44.56        1.465% (sum)    1.366% (sum)
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 
 Half rate, 108,000 cycles:
@@ -364,10 +366,10 @@ Half rate, 108,000 cycles:
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 level               clock   sequential combinational leakage cells   SRAMs (est.) VDD drop        VSS drop
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
-top, own cells      5.75    7.27       12.25         0.36    25.64   5.46         0.736%          0.617%
-one partition       6.62    20.24      9.37          0.10    36.33   4.05         0.225%          0.204%
-four partitions     26.45   80.93      37.43         0.41    145.22  16.21
-whole block         32.20   88.20      49.68         0.77    170.86  21.67        0.961% (sum)    0.821% (sum)
+top, own cells      5.97    7.29       13.33         0.32    26.91   5.46         0.877%          0.931%
+one partition       6.61    20.32      9.41          0.08    36.42   4.05         0.166%          0.146%
+four partitions     26.37   81.17      37.58         0.32    145.44  16.21
+whole block         32.34   88.46      50.91         0.64    172.35  21.67        1.043% (sum)    1.077% (sum)
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 
 Idle, 7,999 cycles:
@@ -375,20 +377,23 @@ Idle, 7,999 cycles:
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 level               clock   sequential combinational leakage cells   SRAMs (est.) VDD drop        VSS drop
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
-top, own cells      2.94    0.83       0.01          0.45    4.23    0.00         0.601%          0.490%
-one partition       0.16    0.02       0.00          0.14    0.32    0.00         0.130%          0.148%
-four partitions     0.63    0.07       0.02          0.57    1.28    0.00
-whole block         3.57    0.90       0.03          1.01    5.51    0.00         0.730% (sum)    0.638% (sum)
+top, own cells      3.05    0.84       1.11          0.40    5.41    0.00         0.775%          0.781%
+one partition       0.13    0.02       0.10          0.11    0.36    0.00         0.150%          0.126%
+four partitions     0.53    0.07       0.39          0.44    1.43    0.00
+whole block         3.58    0.91       1.51          0.84    6.83    0.00         0.925% (sum)    0.908% (sum)
 =================== ======= ========== ============= ======= ======= ============ =============== ===============
 
-At 1.25 times the sustained power the drops are 1.238% (VDD) and 1.345%
-(VSS) at the top and 0.574% and 0.520% in a partition, 1.813% and 1.865%
-together against the limit of 3%. The partition is over its share of 0.4% at
-the sustained power of these steady-state frames, which is 20% above the
-whole-run average that its sign-off reads (0.375% and 0.34%, run part-12).
-The limit of the specification is met either way (run power-ir-1). The
-group figures are those of the report files, whose cell totals are rounded
-to three digits, so the groups do not always add exactly.
+At 1.25 times the sustained power the drops are 1.485% (VDD) and 1.359%
+(VSS) at the top and 0.346% and 0.348% in a partition, 1.831% and 1.707%
+together against the limit of 3%. The partition is within its share of
+0.4% at the sustained power of these steady-state frames, with the strap
+pair on its west core edge (Floorplan, Power grid). In run power-ir-1,
+before that pair, it read 0.459% and 0.416%. The sign-off reads higher
+drops, since its memories draw the specification's estimates at one access
+a cycle on top of their Liberty power: 0.34% and 0.33% in the partition
+and 1.80% and 1.96% at the top (runs part-13 and top-14). The group
+figures are those of the report files, whose cell totals are rounded to
+three digits, so the groups do not always add exactly.
 
 Enables per frame (``workload``, four frames of one-frame sums, RTL and
 final netlists alike):

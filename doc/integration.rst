@@ -217,28 +217,30 @@ Static drop
 
 The limit is a static drop of 3% a rail at 1.25 times the sustained power,
 over both levels together. That is 2.4% at the workload's power, shared as
-2.0% for the top and 0.4% for a partition. The workload's power is 123.4 mW
-for a partition (run part-12) and 724.8 mW for the top with its four
-partitions (run top-13), both at the typical corner and 0.70 V. The partition
-is fed over all of its M6 supply pins, and the top at the bump points.
+2.0% for the top and 0.4% for a partition. The sign-off takes the
+workload's steady-state frames: 138.4 mW for a partition (run part-13) and
+793.3 mW for the top with its four partitions (run top-14), both at the
+typical corner and 0.70 V. The partition is fed over all of its M6 supply
+pins, and the top at the bump points.
 
 =================================== ========= ================= ================= ==========
 level                               share     VDD               VSS               run
 =================================== ========= ================= ================= ==========
-top, at the workload's power        2.0%      1.61% (11.3 mV)   1.75% (12.3 mV)   top-13
-partition, at the workload's power  0.4%      0.375% (2.63 mV)  0.34% (2.38 mV)   part-12
-top, at 1.25 times                              2.01%             2.19%             scaled
-partition, at 1.25 times                        0.47%             0.43%             scaled
-both levels, at 1.25 times          3%        2.48%             2.61%             scaled
+top, at the workload's power        2.0%      1.80% (12.6 mV)   1.96% (13.7 mV)   top-14
+partition, at the workload's power  0.4%      0.34% (2.38 mV)   0.33% (2.34 mV)   part-13
+top, at 1.25 times                              2.25%             2.45%             scaled
+partition, at 1.25 times                        0.43%             0.41%             scaled
+both levels, at 1.25 times          3%        2.68%             2.86%             scaled
 =================================== ========= ================= ================= ==========
 
 Static drop is linear in the current, so the scaled rows are the measured ones
 times 1.25. The sum takes the worst partition drop and the worst top drop
-together, wherever they lie. The worst top drop of both nets is at a pin of
-``u_partition_3`` (394.2, 124.4 um).
+together, wherever they lie. The worst top drop of both nets is at the
+supply of ``u_partition_3`` and ``u_partition_2``, the east partitions, and
+it leaves the top 0.04% (VSS) inside its share.
 
 The project's own analysis takes each workload's steady-state frames, and
-each memory at its estimate times its accesses per cycle (run power-ir-1,
+each memory at its estimate times its accesses per cycle (run release-2,
 Checks, Power and static IR by workload). It gives these drops, all of them
 estimates:
 
@@ -246,17 +248,14 @@ estimates:
 workload         top, VDD and VSS    partition, VDD and  both levels, VDD
                                      VSS                 and VSS
 ================ =================== =================== ===================
-sustained        0.991%, 1.076%      0.459%, 0.416%      1.450%, 1.492%
-sustained x 1.25 1.238%, 1.345%      0.574%, 0.520%      1.813%, 1.865%
-half rate        0.736%, 0.617%      0.225%, 0.204%      0.961%, 0.821%
-idle             0.601%, 0.490%      0.130%, 0.148%      0.730%, 0.638%
+sustained        1.188%, 1.087%      0.277%, 0.278%      1.465%, 1.366%
+sustained x 1.25 1.485%, 1.359%      0.346%, 0.348%      1.831%, 1.707%
+half rate        0.877%, 0.931%      0.166%, 0.146%      1.043%, 1.077%
+idle             0.775%, 0.781%      0.150%, 0.126%      0.925%, 0.908%
 ================ =================== =================== ===================
 
-At the steady-state power the partition is over its share of 0.4%, where
-its sign-off, which averages the whole workload run, reads 0.375% and
-0.34%. The sum of both levels stays within 3% at 1.25 times in both
-analyses, so the limit of the specification holds, and the chip need not
-make up the partition's excess. The top reads less here than in its
+Both levels are within their shares in both analyses, and the sum of both
+stays within 3% at 1.25 times. The top reads less here than in its
 sign-off, whose memories and partitions draw more power.
 
 What the chip must give
