@@ -4,10 +4,11 @@ Release 1.1, run release-2
 Release 1.1 was built from a clean clone of commit ``6a1b0e8`` with an empty
 ``build/`` (a new folder outside the checkout) and the locked limits beside
 the clone, by ``make -k -j2 signoff`` at the default thread counts (4 for
-placement and sign-off, 8 for detailed routing), started at 05:33:52.
-``make handoff HANDOFF_RUN=release-2`` ran beside it once both layouts
-stood (13 minutes, from 06:21). ``make handoff-check`` follows the whole
-run and had not started when this record was written, at 08:45.
+placement and sign-off, 8 for detailed routing). It ran from 05:33:52 to
+09:01:49 (208 minutes, exit 0). ``make handoff HANDOFF_RUN=release-2`` ran
+beside it once both layouts stood (13 minutes, from 06:21). ``make
+handoff-check`` started after the whole run and had not ended when this
+record was written.
 
 Both final DEFs and netlists, and the partition's GDS, are byte for byte
 those of the working checkout's runs part-13 and top-14, and so is every
@@ -21,18 +22,15 @@ own checks except ``check-power``         06:05          about 19 minutes after 
 partition, whole sign-off, ``--release``  06:29          51 minutes after its layout
 ``check-power``                           07:04          78 minutes (netlist simulation build
                                                          about 40)
-top, whole sign-off, ``--release``        running        started 07:04, 100 minutes in at 08:45
+top, whole sign-off, ``--release``        09:01          117 minutes, most of it mutants and DRC
 ``make handoff``                          06:34          13 minutes, beside the sign-off
-``make handoff-check``                    not started    waits for the top's sign-off
+``make handoff-check``                    not ended      started at 09:02
 ========================================= ============== ==============================
 
-Verdicts at 08:45::
+Verdicts::
 
   SIGNOFF PASS hif_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  hif_top, so far: lock, size, structure, design, equiv, crossings, placement, bench,
-    coverage, grid, lvs, power, parasitics, electrical, slack, corners, rtl, gatesim
-    (24 of 24), macros, ir, exceptions, clocks, constrained, sdc, routing passed;
-    mutants and drc running
+  SIGNOFF PASS hif_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   check-fourstate: rtl passed
   check-fourstate: synth.v passed
   check-sram-enables: passed
@@ -43,8 +41,10 @@ Verdicts at 08:45::
   check_floorplan hif_partition: all passed
   check_floorplan hif_top: all passed (working checkout, same layout)
 
-The partition's release bars compared every figure with
-``runs/signoff.csv`` and passed (``record 17 of 17``).
+The release bars compared every figure with ``runs/signoff.csv`` and
+passed at both levels (``record 17 of 17`` and ``19 of 19``). The top's
+lines and branches reached 99.4% and 98.7%, its mutants 27 of 30 and 16 of
+20, and gatesim 24 of 24 runs.
 
 Hand-off comparison
 -------------------
@@ -89,9 +89,8 @@ idle, half rate                   1.6%, 50.3%        2.0%, 50.6%
 SLVT share, gated flops           10.46%, 99.56%     7.79%, 99.55%
 ================================= ================== ==================
 
-The top's figures in this table come from run top-14, whose layout this run
-rebuilt byte for byte; its own whole sign-off had reached the timing,
-clock, IR and routing checks with the same results when this was written.
+The top's timing, power and drop figures equal those of run top-14, whose
+layout this run rebuilt byte for byte.
 ``make power-report`` ran on this run's layouts and ``check-power`` reports
 (25 minutes, beside the top's sign-off) and gave the tables of the Checks
 chapter.
@@ -99,9 +98,10 @@ chapter.
 What failed or went unchecked
 -----------------------------
 
-The top's whole sign-off, and with it the release verdict, had not ended
-when this record was written: its mutants and DRC were still running, and
-``make handoff-check`` waits for it. Everything else above finished. A
+``make handoff-check`` had not ended when this record was written, so the
+hand-off views of release 1.1 are compared with the working checkout's
+(all equal) but not yet read into fresh timing sessions. DRC is judged on
+sampled windows (470 at the top). A
 first hand-off comparison raced the manifest step (see above). CI was not
 run again on a fresh clone. The layout steps took 12 minutes here, against
 the hours that the rest takes, so a release's time is set by the

@@ -29,3 +29,4 @@ release-1,hif_top,signoff,19.1,0.0,4.7,0,0,14060.4
 part-13,hif_partition,signoff,6.1,0.0,6.9,0,0,14741.3
 top-14,hif_top,signoff,8.5,0.0,9.0,0,0,14014.8
 release-2,hif_partition,signoff,6.1,0.0,6.9,0,0,14741.3
+release-2,hif_top,signoff,8.5,0.0,9.0,0,0,14014.8

@@ -17,19 +17,17 @@ the image sum), 52 SRAMs in all.
 
 Release 1.1 is the design at commit `6a1b0e8`. From a clean checkout of
 that commit with an empty `build/` and the locked limits beside it,
-`make -k -j2 signoff` rebuilt both levels to GDS and ran each level's whole
-sign-off with `--release` and the project's own checks (run release-2,
-`runs/release-2.rst`). The partition ended in SIGNOFF PASS (29 passed), and
-every own check passed. When this was written the top's whole sign-off had
-passed 23 checks (timing, clocks, IR, routing, LVS, gatesim, coverage among
-them) and was still running its mutants and DRC, so its verdict, and with
-it the release's, is recorded in `runs/release-2.rst` only if it came in
-time. `make handoff` wrote the hand-off views from the release's layouts,
-and `make handoff-compare` found all 23 files byte for byte equal to the
-views that the same layouts gave in the working checkout. The final DEFs
-and netlists are those of runs part-13 and top-14. The commits after
-`6a1b0e8` change only documents and records. `signoff/pending` holds no
-open item.
+`make -k -j2 signoff` rebuilt both levels to GDS, ran each level's whole
+sign-off with `--release` and then the project's own checks, and ended in
+SIGNOFF PASS at both levels (partition 29 checks passed, top 30) with every
+own check passing, in 208 minutes, exit 0 (run release-2,
+`runs/release-2.rst`). `make handoff` wrote the hand-off views from the
+release's layouts, and `make handoff-compare` found all 23 files byte for
+byte equal to the views that the same layouts gave in the working
+checkout. `make handoff-check` had not ended when this was written. The
+final DEFs and netlists are those of runs part-13 and top-14. The commits
+after `6a1b0e8` change only documents and records. `signoff/pending` holds
+no open item.
 
 Against release 1.0 (commit `9167d80`, run release-1), release 1.1 judges
 power and IR over the steady-state frames, has a strap pair on the
@@ -71,8 +69,8 @@ Checks chapter of `doc/`).
 | DRC, LVS, clocks, electrical, crossings | pass | pass at both levels | release sign-off |
 | equivalence, final netlist against RTL | proved | proved at both levels (functional mode) | sign-off `equiv` |
 | gate-level runs from random starts | every run | partition 10 of 10; top 24 of 24 | sign-off `gatesim` |
-| coverage, lines and branches, own bench | 90% | partition 99.6% and 99.4%; top passed (figures in run release-2) | sign-off `coverage` (also in CI) |
-| mutants caught, all and control, own bench | 26 of 30, 14 of 20 | partition 28 and 15; top in run release-2 | sign-off `mutants` (also in CI) |
+| coverage, lines and branches, own bench | 90% | partition 99.6% and 99.4%; top 99.4% and 98.7% | sign-off `coverage` (also in CI) |
+| mutants caught, all and control, own bench | 26 of 30, 14 of 20 | partition 28 and 15; top 27 and 16 | sign-off `mutants` (also in CI) |
 | static IR drop at the workload's steady-state power | 0.4% partition, 2.0% top | partition 0.34% (VDD), 0.33% (VSS); top 1.80% (VDD), 1.96% (VSS), fed at the bumps (estimates) | sign-off `ir` |
 | static IR drop, both levels, at 1.25 x the workload's power | 3% | 2.68% (VDD), 2.86% (VSS) from the sign-off's drops; 1.83% and 1.71% in the own analysis (estimates) | release sign-off, scaled; `make power-report` |
 | flops behind clock gates | at least 95% | 99.55% (partition 99.95%, top 97.48%) | `check-vt` |
@@ -84,7 +82,7 @@ Checks chapter of `doc/`).
 | spare cells | about 1% of the cells, an island within a stated reach | 1,144 in the partition (1.2%), 13.0 um; 1,111 at the top, 29.7 um | layout runs part-13 and top-14 |
 | partition outline | 29,900 to 30,300 um2, 2:1, 63% starting utilization | 122.688 x 246.240 um (30,211 um2), 2.007, 63.3% | `check-floorplan-hif_partition` |
 | top outline | at most 231,000 um2 | 456.624 x 505.440 um (230,796 um2) | sign-off `record` |
-| sign-off | SIGNOFF PASS at both levels, release | partition SIGNOFF PASS with `--release`; top in run release-2 | release sign-off |
+| sign-off | SIGNOFF PASS at both levels, release | SIGNOFF PASS at both levels with `--release` | release sign-off |
 
 ## Power and static IR
 
