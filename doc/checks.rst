@@ -151,6 +151,9 @@ halfrate     second to fifth frame start, of five frames     3 x 36,000
 idle         the testbench's idle check                      8,000
 ============ =============================================== =====================
 
+The workload's frame period of 17,512 cycles is that of the case's carrier
+(``cx`` 40). Other carriers give 17,506 to 17,811 (Specification, Schedule).
+
 The toggle counts start when the window opens, while the simulator counts
 the time at each value from zero, so ``scripts/checks/saif_window.py`` sets
 the duration to the window and scales those times to it. The power tool

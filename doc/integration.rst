@@ -580,7 +580,9 @@ step   access                                           note
 ====== ================================================ ==================================================
 1      write 1 to ``IRQ_ENABLE`` bit 2                  optional, for an interrupt at the end
 2      write 1 to ``CTRL`` bit 2 (``MBIST_START``)      ERROR, and nothing started, while ``STATUS``
-                                                        shows ``BUSY`` or ``MBIST_BUSY``
+       alone, while ``RUN`` is 0                        shows ``BUSY`` or ``MBIST_BUSY``. Written while
+                                                        ``RUN`` is 1, or with ``RUN = 1`` or ``ABORT`` in
+                                                        the same write, it is forbidden
 3      read ``STATUS`` until bit 4 (``MBIST_DONE``)     or wait for ``irq``. ``MBIST_BUSY`` (bit 3) is
        is 1                                             1 until then
 4      read ``STATUS`` bits 5, 9:6 and 10               any fail, fail of partitions 0 to 3, fail of
@@ -589,8 +591,8 @@ step   access                                           note
 6      load the coefficient table again                 MBIST writes every macro
 ====== ================================================ ==================================================
 
-While MBIST runs, a write of ``RUN`` or of the coefficient table also ends
-with ERROR. The results stay until the next start or a core reset.
+While MBIST runs, a write of ``RUN = 1`` or of the coefficient table also
+ends with ERROR. The results stay until the next start or a core reset.
 
 A run takes about 5,140 ``clk_core`` cycles (3.6 us). The figure is derived
 from the controllers. A partition's march is 10 operations on each of 256

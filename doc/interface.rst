@@ -55,14 +55,16 @@ Image stream
 AHB-Lite
   The slave accepts 32-bit word accesses (``hsize = 2``, ``haddr[1:0] = 0``).
   Any other size or alignment, an unmapped address, a read of the coefficient
-  table, a table write while the engine is not stopped and any access while
-  the core is in reset end with an ERROR response (two cycles, the first with
-  ``hreadyout`` low). Every access that reaches the core takes wait states
-  while it crosses into ``clk_core`` by a 4-phase handshake. ``htrans`` IDLE
-  and BUSY get a zero-wait OKAY. After ``hresetn`` rises, the first transfer
-  may start at the third rising edge of ``hclk``, because the reset is released
-  through a synchronizer. An access that finds the core in reset waits up to
-  6 ``hclk`` cycles for it to end, and then ends with ERROR.
+  table, a table write while ``STATUS`` shows ``BUSY``, ``STOPPING``,
+  ``ABORTING`` or ``MBIST_BUSY``, and any access while the core is in reset
+  end with an ERROR response (two cycles, the first with ``hreadyout`` low).
+  Every access that reaches the core takes wait states while it crosses into
+  ``clk_core`` by a 4-phase handshake. ``htrans`` IDLE and BUSY get a
+  zero-wait OKAY. After ``hresetn`` rises, the first transfer may start at the
+  third rising edge of ``hclk``, because the reset is released through a
+  synchronizer. An access that finds the core in reset takes up to
+  8 wait states while it waits for the reset to end, and then ends with
+  ERROR. If the reset ends within them, the access is served.
 
 Registers
 ---------
@@ -76,11 +78,15 @@ offset name               access fields
 ====== ================== ====== ======================================================================
 0x000  CTRL               RW     [0] RUN. [1] ABORT, write 1 to abort, reads 0. [2] MBIST_START,
                                  write 1 to start, reads 0
-0x004  STATUS             RO     [0] BUSY (a frame of a sum, or a drain, in progress; 0 while the
-                                 engine waits for a sum's first frame). [1] STOPPING (RUN cleared,
-                                 sum not ended). [2] ABORTING. [3] MBIST_BUSY. [4] MBIST_DONE.
-                                 [5] MBIST_FAIL. [9:6] MBIST_FAIL of partitions 0 to 3.
-                                 [10] MBIST_FAIL of the TM banks. [11] WAIT_SOF (running, no frame)
+0x004  STATUS             RO     [0] BUSY (a sum in progress, from its first frame's start to the
+                                 end of its drain and between its frames too, and 0 while the
+                                 engine waits for a sum's first frame). [1] STOPPING (RUN cleared
+                                 before the sum's last frame has finished pass 4. It clears then,
+                                 and BUSY stays set through the drain). [2] ABORTING. [3] MBIST_BUSY.
+                                 [4] MBIST_DONE. [5] MBIST_FAIL. [9:6] MBIST_FAIL of partitions
+                                 0 to 3. [10] MBIST_FAIL of the TM banks. [11] WAIT_SOF (RUN set or
+                                 a sum open, no abort running, and no frame in the ingest or the
+                                 passes)
 0x008  FRAMES             RW     [7:0] frames in a sum, less one
 0x00C  CARRIER            RW     [7:0] CX. [15:8] CY
 0x010  SHIFTS             RW     [4:0] SHIFT1. [12:8] SHIFT2. [20:16] SHIFT3. [28:24] SHIFT4
@@ -88,11 +94,12 @@ offset name               access fields
 0x018  IRQ_ENABLE         RW     [0] SUM_DONE. [1] ABORT_DONE. [2] MBIST_DONE
 0x01C  IRQ_STATUS         RW1C   same bits, set by the events, cleared by writing 1
 0x020  FRAME_COUNT        RO     frames completed (pass 4 done), wraps at 2^32
-0x024  SUM_COUNT          RO     sums completed (drain done)
+0x024  SUM_COUNT          RO     sums ended (drain done)
 0x028  ABORT_COUNT        RO     aborts
 0x02C  SOF_ERROR_COUNT    RO     frames dropped by a ``sensor_sof`` in mid-frame
 0x030  DROP_COUNT         RO     beats dropped outside a frame
-0x034  FORMAT_COUNT       RO     beats with a pixel whose bits 15:14 are not zero
+0x034  FORMAT_COUNT       RO     beats taken into a frame with a pixel whose bits 15:14 are not zero
+                                 (dropped beats are not counted)
 0x038  SAT_COUNT          RO     lane output samples of the last completed frame that clipped, over
                                  all passes and every real output (inside the crop window or not)
 0x03C  ACC_SAT_COUNT      RO     pixels of the last completed frame whose detection or accumulation
@@ -105,12 +112,12 @@ offset name               access fields
 0x04C  PEAK2              RO     ``P_2``
 0x050  PEAK3              RO     ``P_3``
 0x054  PEAK4              RO     ``P_4``
-0x058  FRAME_CYCLES       RO     cycles between the accepted ``sensor_sof`` beats of the last two
-                                 frames that started
-0x800  COEF               WO     entry ``k`` at ``0x800 + 8k``: ``Cx[k]`` ([15:0] re, [31:16] im),
-                                 held until the entry's second word is written. At ``0x804 + 8k``:
-                                 ``Cy[k]``, which writes ``{Cy[k], Cx[k]}`` to table word ``k`` of
-                                 every partition
+0x058  FRAME_CYCLES       RO     cycles between the starts of the last two frames (a frame starts
+                                 when its ``sensor_sof`` beat leaves the ingest FIFO)
+0x800  COEF               WO     entry ``k`` at ``0x800 + 8k``: ``Cx[k]`` ([15:0] re, [31:16] im).
+                                 At ``0x804 + 8k``: ``Cy[k]``, which writes ``Cy[k]`` with the held
+                                 ``Cx`` to table word ``k`` of every partition. One register holds
+                                 the last ``Cx`` written, for any entry, and a core reset clears it
 ====== ================== ====== ======================================================================
 
 Reset values are 0. The coefficient table is not reset. MBIST writes every
@@ -128,10 +135,15 @@ FRAMES, CARRIER, SHIFTS, OUT_EXP while a sum     stored at once, used from the n
 runs
 COEF write while BUSY, STOPPING, ABORTING or     ERROR, table unchanged
 MBIST_BUSY
+COEF write while the engine waits for a sum's    done
+first frame with RUN set
 MBIST_START while BUSY or MBIST_BUSY             ERROR, nothing started
+MBIST_START while RUN is 1, or with RUN=1 or     forbidden (MBIST_START is written alone, while RUN is 0)
+ABORT in the same write
 RUN=1 while MBIST_BUSY                           ERROR, nothing started
 ABORT while stopped                              counted, no other effect
-ABORT during a drain of a completed sum           the drain completes, the partial sum is discarded
+ABORT while MBIST_BUSY with RUN at 0             counted, no other effect
+ABORT during a drain                             the drain completes, the partial sum is discarded
 ABORT and RUN=1 in one write                     the abort acts, RUN is cleared
 IRQ_STATUS write of 1 in the cycle its event     the bit stays set
 sets it

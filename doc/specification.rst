@@ -157,8 +157,10 @@ the peaks of this frame:
 Raising ``E_k`` to the exponent of the pass before it removes negative shifts
 after a pass that clipped. Taking the worst-case growth after a clip keeps the
 next frame free of saturation, at the cost of a few bits of resolution in that
-one frame. A still scene settles in at most three frames. A dropped or aborted
-frame leaves the exponents unchanged.
+one frame. A still scene settles in at most four frames. Once passes 1 to
+``k - 1`` have settled, the shift of pass ``k`` is fixed from the next frame,
+so frame 5 and later use one set of shifts. A dropped or aborted frame leaves
+the exponents unchanged.
 
 Detection
   Pass 4 output samples (after the pass 4 shift) give
@@ -288,8 +290,9 @@ and the last write has reached the TM.
 A lane releases its last real output 30 samples after the last input of a
 256-point transform's second half, so a flush takes N + 30 samples, and the
 gaps below follow from it with the deskew and the TM write pipeline. The
-frame total was measured by the bench's sustained workload (frame start to
-frame start on the RTL); the gaps are derived, not measured one by one.
+frame total was measured on the RTL from one accepted ``sensor_sof`` beat to
+the next, with frames sent back to back. It depends on the carrier offset
+``cx``. The gaps are derived, not measured one by one.
 
 ===== ===================== ============================================= ============
 pass  input cycles          gap before the next pass                      source
@@ -298,41 +301,55 @@ pass  input cycles          gap before the next pass                      source
 2     4096                  flush of 286, deskew 7, ~300                  derived
 3     2048                  flush of 158, ~165                            derived
 4     2048                  overlaps the next frame's first row group     derived
-total                       17,512 cycles a frame                         measured
+total                       17,506 to 17,811 cycles a frame, by ``cx``    measured
 ===== ===================== ============================================= ============
 
-The limit is 18,000 cycles, so 491 cycles (2.7%) remain.
+Most values of ``cx`` give 17,506 to 17,518 cycles. Bands near ``cx`` 1 to 15,
+68 and 69, 121 to 143, 177 to 215 and 249 to 255 give about 17,570 to 17,750,
+and the longest frames, 17,805 to 17,811 cycles, come at ``cx`` 211 and 212.
+The limit is 18,000 cycles, so at least 189 cycles (1.05%) remain. The
+sustained workload's carrier (``cx`` 40) gives 17,512.
 
 Control
 -------
 
 Software loads the coefficient table, the carrier offsets, the frame count of
 a sum (1 to 256), the programmed shifts and the output exponent, then sets the
-run bit. The engine then waits for a frame. These settings are sampled at the
-start of the first frame of each sum (the ``sensor_sof`` beat that the ingest
-accepts), so a write while a sum runs takes effect at the next sum.
+run bit. The engine then waits for a frame. The settings are sampled when the
+port takes the sum's first ``sensor_sof`` beat, so a write while a sum runs
+takes effect at the next sum. The run bit is read, and the frame starts, when
+that beat leaves the ingest FIFO. The FIFO holds five beats (four entries and
+its head register), and it can hold them for thousands of cycles while the TM
+holds the previous frame. A setting written while the beat waits there is
+used from the sum after it, and a run bit cleared in that time drops the
+waiting frame.
 
-A sum ends after its last frame's pass 4. Its image is drained while the next
-frame runs passes 1 to 3. If ``image_ready`` holds the drain back, the
-sequencer waits before pass 4 of the next frame. ``sensor_ready`` falls when
-the TM holds a frame and the ingest FIFO is full.
+After a sum's last frame has finished pass 4, its image is drained while the
+next frame runs passes 1 to 3, and the sum ends when its drain ends. If
+``image_ready`` holds the drain back, the sequencer waits before pass 4 of the
+next frame. ``sensor_ready`` falls when the TM holds a frame and the ingest
+FIFO is full.
 
 Clearing the run bit stops the engine at the end of the current sum, after its
 drain. Setting the abort bit drops any frame still in the ingest, stops issuing
 reads, flushes the lanes, discards the partial sum without a drain, clears the
-run bit and counts the abort. A drain of a sum that had already completed runs
-to its end. The engine is stopped once the lanes are empty and no drain is
-running.
+run bit and counts the abort. The drain of a sum whose last frame has finished
+pass 4 runs to its end. The engine is stopped once the lanes are empty and no
+drain is running.
 
 A ``sensor_sof`` in the middle of a frame drops that frame, discards any of its
-results still in the lanes, and starts a new frame with that beat. Beats before
-the first ``sensor_sof`` and beats after a completed frame that do not carry
-``sensor_sof`` are dropped. Both events are counted. A pixel whose bits 15:14
-are not zero is used as its low 14 bits, and its beat is counted as a format
-error.
+results still in the lanes, and starts a new frame with that beat. A dropped
+frame is no part of its sum, so when a sum's first frame is dropped, the new
+frame samples the settings again. Beats before the first ``sensor_sof`` and
+beats after a completed frame that do not carry ``sensor_sof`` are dropped.
+Both events are counted. In a beat taken into a frame, a pixel whose bits
+15:14 are not zero is used as its low 14 bits, and the beat is counted as a
+format error.
 
-The coefficient table is written only while the engine is stopped. A table
-write at another time gets an ERROR response.
+The coefficient table can be written only while ``STATUS`` shows none of
+``BUSY``, ``STOPPING``, ``ABORTING`` and ``MBIST_BUSY``, which includes the
+wait for a sum's first frame with the run bit set. A table write at another
+time gets an ERROR response.
 
 Clocks, resets and modes
 ------------------------

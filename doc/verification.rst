@@ -133,7 +133,8 @@ never changes while ``test_mode`` and ``scan_en`` are 0.
 run          traffic                              cycles  trace   covers
 ============ ==================================== ======= ======= ==============================================
 ``workload`` main bench ``workload`` (``count1``, 84,009  3.0 MB  sustained workload and the activity for
-             four frames)                                         power, ``FIGURE frame_cycles`` (17,512)
+             four frames)                                         power, ``FIGURE frame_cycles`` (17,512 at
+                                                                  the case's carrier, ``cx`` 40)
 ``mbist``    main bench ``mbist``, up to the      61,425  7 KB    MBIST clean and with each stuck bit of the
              first pass                                           main bench's run, the table load after it
 ``bfp``      main bench ``bfp``, first frame      26,303  0.7 MB  shifts of 0 over a still scene, saturation in

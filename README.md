@@ -61,7 +61,7 @@ Checks chapter of `doc/`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| frame time, back to back | 18,000 cycles | 17,512 cycles | bench `+test=workload`, RTL |
+| frame time, back to back | 18,000 cycles | 17,506 to 17,811 cycles, depending on `cx` (the longest at `cx` 211 and 212), so at least 189 cycles (1.05%) remain; 17,512 at the workload's carrier | RTL over every `cx` (Specification, Schedule); bench `+test=workload` at `cx` 40 |
 | `clk_core` setup, SS with 5% OCV, both modes | 0.709 ns | partition +6.1 ps; top +8.5 ps | release sign-off |
 | hold, all corners | 0 | partition +6.9 ps; top +9.0 ps | release sign-off |
 | flat timing, both levels together | met between registers, partitions within 30 ps of the top's clock | met on every path between registers in both modes at both corners; partitions 5.4 to 7.8 ps ahead of the top (slow); one port path (`scan_out[6]`) 20.2 ps short against the whole chip's mean arrival, which the top's sign-off passes | `check-flat` |
