@@ -64,7 +64,7 @@ AHB-Lite
   third rising edge of ``hclk``, because the reset is released through a
   synchronizer. An access that finds the core in reset takes up to
   8 wait states while it waits for the reset to end, and then ends with
-  ERROR. If the reset ends within them, the access is served.
+  ERROR. It is served if ``rst_core_n`` rises within the first 5 of them.
 
 Registers
 ---------
@@ -85,8 +85,8 @@ offset name               access fields
                                  and BUSY stays set through the drain). [2] ABORTING. [3] MBIST_BUSY.
                                  [4] MBIST_DONE. [5] MBIST_FAIL. [9:6] MBIST_FAIL of partitions
                                  0 to 3. [10] MBIST_FAIL of the TM banks. [11] WAIT_SOF (RUN set or
-                                 a sum open, no abort running, and no frame in the ingest or the
-                                 passes)
+                                 a sum whose last frame has not started, no abort running, and no
+                                 frame in the ingest or the passes)
 0x008  FRAMES             RW     [7:0] frames in a sum, less one
 0x00C  CARRIER            RW     [7:0] CX. [15:8] CY
 0x010  SHIFTS             RW     [4:0] SHIFT1. [12:8] SHIFT2. [20:16] SHIFT3. [28:24] SHIFT4
