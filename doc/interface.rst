@@ -64,7 +64,8 @@ AHB-Lite
   third rising edge of ``hclk``, because the reset is released through a
   synchronizer. An access that finds the core in reset takes up to
   8 wait states while it waits for the reset to end, and then ends with
-  ERROR. It is served if ``rst_core_n`` rises within the first 5 of them.
+  ERROR. It is served if the fourth rising edge of ``clk_core`` after
+  ``rst_core_n`` rises comes before the end of the sixth of them.
 
 Registers
 ---------
